@@ -1,0 +1,11 @@
+// Clock select for test mode: the functional clock or the test clock.
+module idp_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? test_clk : func_clk;
+
+endmodule
