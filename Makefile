@@ -1,0 +1,148 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT := R L
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  OA_$(vt)VT_$(1)_nldm_211120.lib.gz))
+LIB_SLOW := $(call corner_libs,SS)
+LIB_FAST := $(call corner_libs,FF)
+
+# The weak cells that the kit's platform bars to ease congestion, and the flops that have
+# no scan twin. Synthesis never maps to scan flops: they replace the plain ones after the
+# floorplan.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+export PLATFORM_DIR TECH_LEF CELL_LEF THREADS
+
+# BLOCKS
+# A block's RTL is its file list, or until that exists the shared package, the common
+# modules and the block's own folder.
+rtl_list = $(if $(wildcard $(1)),$(shell sed -e 's#//.*##' -e '/^[[:space:]]*$$/d' $(1)), \
+  rtl/common/idp_pkg.sv $(filter-out rtl/common/idp_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard $(2)/*.sv))
+
+include $(wildcard flow/*/block.mk)
+BLOCKS := $(patsubst flow/%/block.mk,%,$(wildcard flow/*/block.mk))
+
+block_env = BLOCK=$(1) DESIGN_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+  MODE_SDC="$($(1)_MODE_SDC)" MACRO_LEF="$($(1)_MACRO_LEF)" MACRO_LIB="$($(1)_MACRO_LIB)"
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a step's inputs and settings and is rewritten only when
+# they change, so steps are redone by content, not by date: build/ outlives checkouts.
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# $(call logged,block,log name,command)
+logged = mkdir -p $(BUILD)/$(1)/logs && \
+  { $(3); } > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
+  { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+
+# SYNTHESIS
+$(BUILD)/%/synth.stamp: FORCE
+	@$(call content_stamp,$@,$($*_RTL) $($*_SDC) $($*_MACRO_LIB) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "$*: synthesis"
+	@$(call logged,$*,synth,$(call block_env,$*) LIBERTY="$(LIB_SLOW)" DONT_USE="$(SYNTH_DONT_USE)" \
+	  RTL_FILES="$($*_RTL)" $(RUN_SYNTHESIS))
+
+synth-%: $(BUILD)/%/synth.v
+	@grep -h -E '^(cells|registers|area|worst slack)' $(BUILD)/$*/reports/synth.results
+
+# LAYOUT STAGES
+# Each stage reads the previous stage's database (the first reads the netlist) and writes
+# its own database, DEF and netlist.
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
+
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(3) FORCE
+	@$$(call content_stamp,$$@,$$(call stage_inputs,$(1),$(3),$(2)),$$(LIB_SLOW) $$(DONT_USE))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "$(1): $(2)"
+	@$$(call logged,$(1),$(2),$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
+	  STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=flow/$(1)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h -E '^(OUTLINE|CELLS|SCAN|TIMING):' $(BUILD)/$(1)/logs/$(2).log || true
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+stage_chain = $(if $(2),$(eval $(call stage_rules,$(1),$(firstword $(2)),$(3))) \
+  $(call stage_chain,$(1),$(wordlist 2,$(words $(2)),$(2)),$(BUILD)/$(1)/$(firstword $(2)).odb))
+
+$(foreach block,$(BLOCKS),$(call stage_chain,$(block),$($(block)_STAGES),$(BUILD)/$(block)/synth.v))
+
+# BLOCK TARGETS
+# ci-BLOCK runs the flow to the stage that CI places to, whose own checks fail the run on
+# an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin.
+define block_rules
+place-$(1): $(lastword $($(1)_STAGES))-$(1)
+
+ci-$(1): $($(1)_CI_STAGE)-$(1)
+
+equiv-$(1): $(BUILD)/$(1)/$($(1)_CI_STAGE).odb
+	@echo "$(1): equivalence of the $($(1)_CI_STAGE) netlist with the RTL"
+	@$$(call logged,$(1),equiv,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" RTL_FILES="$$($(1)_RTL)" \
+	  NETLIST=$(BUILD)/$(1)/$($(1)_CI_STAGE).v STAGES=$(BUILD)/$(1)/synth_stages EQUIV_DIR=$(BUILD)/$(1)/equiv \
+	  CLOCKS="$$($(1)_CLOCKS)" SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" SCAN_ENABLE=$$($(1)_SCAN_ENABLE) \
+	  $$(RUN_EQUIVALENCE))
+	@grep -h Verdict $(BUILD)/$(1)/logs/equiv.log | sed 's/.*Verdict/Verdict/'
+
+targets-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	@echo "$(1): floorplan and scan targets"
+	@$$(call logged,$(1),targets,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
+	  STAGE=targets STAGE_INPUT=$$< STAGE_SCRIPT=scripts/check_targets.tcl SAVE_STAGE=0 $$(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^TARGETS' $(BUILD)/$(1)/logs/targets.log
+
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	@echo "$(1): abstract and slow timing model"
+	@$$(call logged,$(1),abstract_ss,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" CORNER=ss \
+	  STAGE_INPUT=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+# Each corner's model is written in a session of its own, or the fast model takes the slow
+# clock-to-output.
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	@echo "$(1): fast timing model"
+	@$$(call logged,$(1),abstract_ff,$$(call block_env,$(1)) LIBERTY="$$(LIB_FAST)" CORNER=ff \
+	  STAGE_INPUT=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+image-$(1): $(BUILD)/$(1)/placed.png
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	@echo "$(1): picture of the placed block"
+	@$$(call logged,$(1),image,$$(call block_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
+	  IMAGE_FILE=$$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
+
+.PHONY: place-$(1) ci-$(1) equiv-$(1) targets-$(1) abstract-$(1) image-$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# CHECK CASES
+# Each case in tests/cases plants one fault in a copy of a block's database or constraints
+# and must be stopped by the check it names.
+include tests/cases/cases.mk
+
+FORCE:
+
+.PHONY: FORCE

@@ -1,0 +1,31 @@
+CASE_BLOCK := idp_part
+CASE_BUILD := $(BUILD)/cases
+CASE_STAGE := $(BUILD)/$(CASE_BLOCK)/$($(CASE_BLOCK)_CI_STAGE).odb
+PLACED_STAGE := $(BUILD)/$(CASE_BLOCK)/$(lastword $($(CASE_BLOCK)_STAGES)).odb
+FLOW_CASES := constraint_unmatched unconstrained_endpoint macro_overlap macro_off_track macro_outside_core supply_unconnected
+
+# A case's own func.sdc, where it has one, replaces the block's constraints.
+case_env = $(call block_env,$(CASE_BLOCK)) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
+  BUILD_DIR=$(CASE_BUILD)/$(1) STAGE=$(1) STAGE_SCRIPT=tests/cases/$(1)/plant.tcl SAVE_STAGE=0 \
+  SDC_FILE=$(or $(wildcard tests/cases/$(1)/func.sdc),$($(CASE_BLOCK)_SDC))
+
+$(addprefix case-,$(FLOW_CASES)): case-%: $(CASE_STAGE)
+	@tests/cases/expect_failure.sh tests/cases/$* $(CASE_BUILD)/$*/log \
+	  env $(call case_env,$*) STAGE_INPUT=$< $(RUN_ROUTER) flow/lib/stage.tcl
+
+case-floorplan_targets: $(PLACED_STAGE)
+	@tests/cases/expect_failure.sh tests/cases/floorplan_targets $(CASE_BUILD)/floorplan_targets/log \
+	  env $(call case_env,floorplan_targets) STAGE_INPUT=$< $(RUN_ROUTER) flow/lib/stage.tcl
+
+case-equivalence: $(CASE_STAGE)
+	@mkdir -p $(CASE_BUILD)/equivalence
+	@env $(call case_env,equivalence) STAGE_INPUT=$< $(RUN_ROUTER) flow/lib/stage.tcl > $(CASE_BUILD)/equivalence/plant.log 2>&1
+	@tests/cases/expect_failure.sh tests/cases/equivalence $(CASE_BUILD)/equivalence/log \
+	  env $(call block_env,$(CASE_BLOCK)) LIBERTY="$(LIB_SLOW)" RTL_FILES="$($(CASE_BLOCK)_RTL)" \
+	  NETLIST=$(CASE_BUILD)/equivalence/planted.v STAGES=$(BUILD)/$(CASE_BLOCK)/synth_stages \
+	  EQUIV_DIR=$(CASE_BUILD)/equivalence/equiv CLOCKS="$($(CASE_BLOCK)_CLOCKS)" \
+	  SCAN_OUTPUTS="$($(CASE_BLOCK)_SCAN_OUTPUTS)" SCAN_ENABLE=$($(CASE_BLOCK)_SCAN_ENABLE) $(RUN_EQUIVALENCE)
+
+cases: $(addprefix case-,$(FLOW_CASES) floorplan_targets equivalence)
+
+.PHONY: cases $(addprefix case-,$(FLOW_CASES) floorplan_targets equivalence)

@@ -1,0 +1,1 @@
+puts "CASE: the constraints were read without a fault"
