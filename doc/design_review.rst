@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: ordinary operation, limits, errors, mode changes and the
+budgets. A second reading of the plan added the cases C1 to C6. Each row gives
+the failing case, its severity, the fix that the plan and the interface note
+now carry, and the bench run or flow step that covers it. Bench runs are named
+by their plusargs (``+test=NAME``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An engine pops a collision and then a new ID. Both claim a slot and both
+       write the one send-buffer port in the same cycle.
+     - serious
+     - Slots are claimed and the send buffer written at the compare stage, in
+       pop order, one a cycle. The new ID's table entry takes the forwarded
+       slot.
+     - ``dedup`` (collision then new ID, slot by slot), ``one_owner``
+   * - R2
+     - The one-owner rate fell below one ID a cycle for queue depths under 7,
+       because the credit loop is 6 cycles.
+     - serious
+     - The loop is stated with every register. ``QUEUE_DEPTH`` is 8, from the
+       range 7 to 10.
+     - ``one_owner`` (``one_owner_cycles``)
+   * - R3
+     - A single batch parity bit aliased batch n+2 with batch n, so a bitmap
+       was not cleared and an ID was called a duplicate of an older batch.
+     - serious
+     - Each engine gets its base, count and TDEST for every batch and closes it
+       after that many pops. Batch n+2 waits until every engine has finished
+       batch n.
+     - ``dedup`` (IDs repeated across batches, missed destinations),
+       ``backpressure``
+   * - R4
+     - The ingest could refill the staging SRAM that the scatter was still
+       reading during a one-owner batch.
+     - serious
+     - A staging SRAM returns to the ingest only after its last word is read
+       and issued. ``ids_tready`` stays low until then.
+     - ``handover``
+   * - R5
+     - A packet whose last IDs are duplicates never got TLAST.
+     - serious
+     - The drain holds each destination's newest entry until the batch closes,
+       then sends it with TLAST.
+     - ``dedup`` (all-duplicate batch, trailing duplicates)
+   * - R6
+     - The kit's SRAM models OR writes into the old word and drive X when
+       idle, the register files' models have other ports.
+     - serious
+     - The project models all four macros. Our models drive X in any cycle
+       that does not follow a read, so a design that leans on a held output
+       fails.
+     - ``bist``, and every run on RTL and netlists
+   * - R7
+     - A short core reset could replay an APB write.
+     - serious
+     - The core side's acknowledge follows the request through reset, and in
+       reset it answers with an error bit and applies nothing.
+     - ``core_reset``
+   * - R8
+     - Configuration written mid-batch had no defined effect, and reset values
+       were illegal.
+     - serious
+     - Batch size and owner map are sampled at each batch's first beat. The
+       reset values are 256 beats and the identity map. The batch size field
+       holds beats minus one, so no value is illegal.
+     - ``reconfig``, ``core_reset``
+   * - R9
+     - The verdict window was keyed by a beat number that restarts every batch.
+     - serious
+     - A running sequence number keys the window, and sequence s waits for
+       s - 16.
+     - ``backpressure`` (small batches), ``random``
+   * - R10
+     - The southeast spine's 12 um mouth cannot carry the southeast pair's
+       ports.
+     - serious
+     - A feed channel of at most 12 um runs under ``u_part3``, and the shared
+       bus rises from it over ``u_part3`` on M7.
+     - top global route (later), floorplan check
+   * - R11
+     - A queue taking one write a cycle gives about 345 cycles a pass.
+     - minor
+     - A queue takes four writes a cycle, and credits are granted four a
+       cycle.
+     - ``workload`` (``pass_cycles``)
+   * - R12
+     - Scan shift on ``pclk`` contradicted shifting on the core tree.
+     - minor
+     - In test mode a clock mux gives the ``pclk`` domain ``clk``.
+     - scan shift simulation (later)
+   * - R13
+     - The partition had no hash for the table index and tag.
+     - minor
+     - Four hash lanes in the lane capture.
+     - ``dedup``
+   * - R14
+     - The northwest send pins crowd the spine's mouth on the notch edge.
+     - minor
+     - The partitions stand about 11 um clear of the notch's west edge and the
+       pins spread along it.
+     - floorplan check, top global route (later)
+   * - R15
+     - The partition estimate is near 54% with scan, not 52%.
+     - minor
+     - Outlines are fixed at RTL freeze from the synthesized area with scan.
+     - floorplan check (utilization)
+   * - C1
+     - One-beat batches wait in a send buffer under NIC back-pressure while the
+       owner map changes. A waiting ID could leave with a later batch's TDEST
+       and lose its own batch's TLAST.
+     - serious
+     - TDEST travels with each batch's descriptor. Each engine keeps TDEST and
+       the last entry's address for two batches, and reports ``cr_done`` only
+       when a batch's TLAST has left. Batch n+2 waits for that.
+     - ``backpressure`` (held ``snd0_tready`` with owner map changes)
+   * - C2
+     - A batch that is not a multiple of four beats left its last inverse beat
+       with stale results, or hung.
+     - serious
+     - ``inv_tkeep`` was added. The last beat leaves once the batch's beats are
+       written, with ``tkeep`` low and data zero for missing results.
+     - ``backpressure`` (5-beat batches), ``random``
+   * - C3
+     - The slot written to the table could differ from the slot the ID claims,
+       for two new IDs back to back and across a batch boundary.
+     - serious
+     - The table entry takes the batch's base for a batch's first ID, else the
+       counter plus one whenever the ID at compare claims a slot.
+     - ``dedup`` (back-to-back new IDs, boundary then duplicate)
+   * - C4
+     - The top's IR run had no load for the partitions' current.
+     - serious
+     - Each partition instance is loaded with its own run's power at the top,
+       macros included (the sign-off default for a hardened block).
+     - top IR run (later)
+   * - C5
+     - The compare used a table output held across a stall, which the macro
+       does not promise.
+     - serious
+     - The engine never stalls after a pop: it pops only when the send buffer
+       and the verdict path have room for every ID in flight. Our models drive
+       X when the output is not fresh.
+     - ``backpressure``, ``one_owner``, every run
+   * - C6
+     - Partition send ports inherited a 200 ps budget, while the NIC alone
+       takes 400 ps at the top.
+     - serious
+     - The partition has its own budgets: 700 ps outside on ``snd_*``, 600 ps
+       on the other ports, with every output from a flip-flop.
+     - partition sign-off configuration, flat timing (later)

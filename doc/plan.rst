@@ -1,0 +1,282 @@
+Bormio-IDP plan
+===============
+
+Bormio-IDP is the sharded ID partition and deduplication unit of a
+recommendation training accelerator. Each accelerator of a 16-chip pod owns one
+shard of the embedding tables. Before every lookup step the unit sorts the
+batch's sparse IDs by owner chip, removes duplicates per owner, streams each
+owner's unique IDs to the NIC, and returns an inverse index for every input ID
+to the gradient path. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C).
+
+The design has two levels: the top ``idp_top`` and four copies of one hardened
+partition ``idp_part`` (``u_part0`` to ``u_part3``). The ports, registers and
+behaviour are given in the interface note (``doc/interface.rst``), which is the
+reference for verification. This note gives the structure, the derived sizes
+and the margins.
+
+Data flow
+---------
+
+* **Ingest.** Four IDs arrive a beat. Each beat is hashed on the way in,
+  counted into 16 destination counters, and written as one 256-bit word into
+  the staging SRAM that is filling. The batch size and the owner map are
+  sampled at the batch's first beat.
+* **Offsets.** At the end of a batch the 16 counts become 16 base offsets
+  over several cycles. A staging SRAM returns to the ingest only after the
+  scatter has read its last word and issued all four lanes of it.
+* **Scatter.** One staging word is read a cycle, hashed again and issued on a
+  four-lane bus that reaches all four partitions. Each lane carries the ID, a
+  running beat sequence number and its local destination; the top drives
+  lane-valid bits for each partition. A lane is issued only while its
+  destination queue has a credit. Lanes of one beat may leave in different
+  cycles, and the word is then held in flip-flops.
+* **Destination engine.** Each partition has four engines, one a destination.
+  An engine pops one ID a cycle, tests and sets the ID's bit in a 256-bit
+  bitmap, writes or reads its dedup table, and compares tags in the next cycle.
+  Slots are claimed at the compare stage, in pop order. A new ID's table entry
+  carries the slot it will claim one cycle later (the batch's base for a
+  batch's first ID, else the counter plus one when the ID then at the compare
+  stage claims a slot).
+* **Send.** Each partition drains its four send buffers over one 128-bit
+  stream, two IDs a beat. Each batch's TDEST and last entry are kept with the
+  batch, so waiting IDs keep them whatever happens later. The newest entry of
+  each destination is held back until the destination closes the batch, and
+  then leaves with TLAST.
+* **Collect.** Verdicts return on four lane-ordered slots per partition. The
+  top gathers them in a window of 16 beats keyed by sequence number. A beat
+  whose four results are in is written into inverse bank ``beat mod 4`` at
+  entry ``beat / 4``. The inverse stream reads entry ``k`` of all four banks
+  for one beat of 16 results.
+
+Units
+-----
+
+=========  ======================  ============================================================
+level      unit                    contents
+=========  ======================  ============================================================
+top        ingest                  stream slave, four hash lanes, 16 histogram counters, staging write
+top        offsets                 prefix sum, offset sets for two batches
+top        scatter                 staging read, four hash lanes, 16 credit counters, lane issue, bus launch for each arm
+top        collect                 verdict window, bank writes, inverse stream master
+top        registers               APB slave on ``pclk``, bridge, configuration, counters, clock-gate override, BIST control
+top        BIST                    March C- of the top's six macros, partitions' BIST start and results
+partition  lane capture            port registers, four hash lanes (index and tag)
+partition  destination engine x4   queue, bitmap, test-and-set, dedup table, compare, slot counter, send-buffer write, verdict
+partition  send                    four-way drain of the send buffers to one stream
+partition  verdict return          four lane-ordered slots with holding FIFOs
+partition  BIST                    March C- of the partition's eight macros
+=========  ======================  ============================================================
+
+Memories
+--------
+
+==========================  ==================  ==========  ===========  ====================
+use                         kit cell            count       level        wrapper
+==========================  ==================  ==========  ===========  ====================
+staging, 256 x 256          fakeram7_256x256    2           top          ``idp_sram_staging``
+inverse bank, 64 x 64       fakeregfile_64x64   4           top          ``idp_rf_inverse``
+dedup table, 256 x 64       fakeram_256x64      4 a part    partition    ``idp_sram_dedup``
+send buffer, 128 x 64       fakeregfile_128x64  4 a part    partition    ``idp_rf_send``
+==========================  ==================  ==========  ===========  ====================
+
+That is 6 macros at the top and 32 in the partitions, 38 in all. Each wrapper
+holds the BIST multiplexer. The kit's simulation models cannot be used (the
+SRAMs OR a write into the old word, the register files have other ports), so
+the project has its own model of each macro. Our models drive X on the read
+data in any cycle that does not directly follow a read. The design therefore
+captures read data in the cycle after the read wherever it needs it later,
+and a design that leans on a held output fails in simulation. The macros have
+typical timing views only, so every figure that rests on them is an estimate.
+
+A dedup table entry holds the 52-bit tag and the 10-bit slot. A send buffer
+entry holds the 64-bit ID. An inverse bank entry holds the four 16-bit results
+of one input beat.
+
+Pipeline and latency
+--------------------
+
+The gradient path fixes the latency from the staging read to the inverse bank
+write at 18 cycles without contention. We use 12:
+
+=====  ===========================================  =========
+cycle  stage                                        level
+=====  ===========================================  =========
+1      staging read                                 top
+2      hash, credit check, lane select              top
+3      bus launch register, one copy an arm         top
+4      partition port register                      partition
+5      index and tag hash, queue write              partition
+6      pop, test-and-set, table access              partition
+7      tag compare, verdict, slot claim, send write partition
+8      verdict output register                      partition
+9      return capture                               top
+10     window write                                 top
+11     beat complete, bank write request            top
+12     bank write                                   top
+=====  ===========================================  =========
+
+Cycles 3 to 4 and 8 to 9 are whole cycles of wire between the levels. The bus
+of about 300 bits must reach the far arm around the corner of the L in one
+cycle, so it cannot be pipelined away. We keep one launch register for each
+arm, placed at the arm's entry.
+
+Credit loop and queue depth
+---------------------------
+
+Counted with every register, a credit is taken at the check in cycle 2, the ID
+is popped in cycle 6, the partition registers the return, the top captures it
+at the end of cycle 7, and the check in cycle 8 uses it. The loop is 6 cycles.
+An engine fed by one queue keeps one ID a cycle only while the loop is at most
+``QUEUE_DEPTH - 1`` cycles, so ``QUEUE_DEPTH`` is at least 7. It is 8, within
+the range of 7 to 10 that keeps the one-owner rate.
+
+Throughput
+----------
+
+* A uniform batch of 1,024 IDs is 256 staging words. Four IDs leave each word,
+  so the scatter pass takes 256 cycles when no lane waits. This holds only
+  because a queue takes up to four writes a cycle (about a third of uniform
+  beats put two IDs into one destination) and the next word's read overlaps the
+  issue. The 300-cycle budget leaves 44 cycles for credit stalls, window stalls
+  and the batch turnover.
+* A one-owner batch runs at the engine's rate of one ID a cycle, 1,024 cycles,
+  and the budget of 1,040 leaves 16 cycles of turnover. The first pop of a
+  batch sees a clear bitmap in the same cycle, so batches follow each other at
+  one engine with no bubble.
+* The ingest takes 256 cycles for a 1,024-ID batch and overlaps the previous
+  batch's scatter, since there are two staging SRAMs.
+
+Verdict window and inverse banks
+--------------------------------
+
+At full rate about 10 beats are in flight between the scatter and the window
+(cycles 2 to 11). The window holds ``W = 16`` beats. Sequence ``s`` is issued
+only after sequence ``s - 16`` has been written to its bank, so a slot is
+always free when a result arrives, and ``vd_ready`` only falls in reset.
+
+Each bank takes one write per four input beats, a quarter of its write port.
+The banks hold one batch of up to 64 entries. The next batch's write to entry
+``k`` waits until the stream has read entry ``k`` of the current batch. The
+stream reads one entry of all four banks a beat. A batch that is not a multiple
+of four beats ends with a beat in which the missing results have ``tkeep`` low.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ====================================  =====================================
+clock      source       period                                use
+=========  ===========  ====================================  =====================================
+``clk``    port clk     1.0 ns (``func``), 10 ns (``shift``)  core, both levels
+``pclk``   port pclk    10 ns                                 APB only, asynchronous to ``clk``
+=========  ===========  ====================================  =====================================
+
+* ``rst_n`` is asserted asynchronously and released through a two-stage
+  synchronizer. The core uses the synchronized reset synchronously, because
+  the kit's scan flip-flops have no reset pin. The partitions get it from a
+  flip-flop of the top.
+* ``presetn`` resets the APB side alone.
+* The bridge's core side is a four-phase handshake. Its acknowledge follows
+  the request through a core reset, and in reset each request is acknowledged
+  with an error bit and applies nothing. A request is applied once or not at
+  all.
+* Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+  (``scan_en`` = 1, ``test_mode`` = 1). In ``test_mode`` the ``pclk`` domain
+  is clocked from ``clk`` through ``idp_clock_mux``, so every chain shifts on
+  the core tree at 10 ns.
+* Clock gates are the kit's ICG cell behind ``idp_clock_gate``, with the test
+  enable on ``scan_en``. ``CTRL.cg_force`` opens every gate for the
+  power-virus run.
+* Synchronizers are ``idp_sync``, two stages. Every crossing and asynchronous
+  input is bounded at 2 ns.
+
+Port budgets
+------------
+
+Top ports, in ``func``:
+
+=========================  ============================  ==============
+ports                      budget outside, each way      edge
+=========================  ============================  ==============
+``ids_*``                  450 ps                        west
+``snd0_*`` to ``snd3_*``   400 ps                        notch
+``inv_*``                  500 ps                        south
+``apb_*``                  4 ns on ``pclk``              west
+others                     20% of the clock period       west
+=========================  ============================  ==============
+
+In ``shift`` every port, the scan ports included, has 20% of the 10 ns period.
+The external driver is BUFx4_ASAP7_75t_L and each output is loaded with 5 fF.
+
+Partition ports are registered on both sides, so the budgets split the cycle
+between the partition's own buffering and the top's wire. The top's launch
+register and the partition's input buffers need about 100 ps together, and the
+top's wire across an arm takes up to about 300 ps. We give the partition:
+
+======================================  =========================  ===================================
+ports                                   outside delay, each way    reason
+======================================  =========================  ===================================
+``bc_* cr_* vd_* cfg_* bist_* rst_n``   600 ps                     top flip-flop, wire, top flip-flop
+``snd_*``                               700 ps                     NIC's 400 ps plus the top's wire
+``scan_*`` (``shift``)                  2 ns                       20% of the shift period
+======================================  =========================  ===================================
+
+The send stream goes from the partition's flip-flops straight to the top's
+ports, so 1,000 - 700 - 30 = 270 ps remain inside the partition for its
+clock-to-output and output buffer.
+
+Floorplan
+---------
+
+The top is an L. The NIC takes the northeast quarter of the bounding box,
+which holds no cell, wire or power strap. The southwest quadrant holds the
+top's logic, with the staging SRAMs in its western half beside the ingest and
+scatter, and the inverse banks near the south edge beside the collector and
+the inverse-stream pins. The northwest arm holds ``u_part0`` (north, MX) and
+``u_part1`` (south, R0) with a spine between them. The southeast arm holds
+``u_part2`` (north, MX) and ``u_part3`` (south, R0) with a spine between them.
+Every partition port lies on its north edge in R0, so each pair faces its
+spine. Partitions are never turned by 90 degrees.
+
+* Spines are plain channels of at most 12 um. The northwest spine is reached
+  over ``u_part1`` on M7. The southeast pair needs about 660 wires, more than
+  a 12 um mouth carries, so a feed channel of at most 12 um runs along the
+  south edge under ``u_part3``, and the shared bus rises from it over
+  ``u_part3`` on M7.
+* The northwest pair's send streams leave from their spine onto the notch's
+  west edge; the partitions stand about 11 um clear of that edge so that the
+  send pins can spread along it. The southeast pair's send streams rise over
+  ``u_part2`` on M7 to the notch's south edge.
+* Inside a partition the four destination slices lie along the back edge.
+  Each is a dedup table mirrored so that its pins face a logic column, and a
+  send buffer facing the column from the other side. Queues, bitmaps and the
+  lane and verdict logic fill the band between the macros and the port edge.
+* Partitions route signals on M1 to M6, the top on M7. M8 and M9 carry power
+  only.
+
+Outlines are fixed at RTL freeze from the synthesized area with scan. The
+first estimate was about 164 by 82 um for a partition at 52% and about 350 by
+380 um for the bounding box.
+
+Power
+-----
+
+* The partitions' grid ends on M6, which holds their supply pins. The top adds
+  M7 straps over everything but the notch, and M8 and M9 above them for power
+  only.
+* Bumps sit on a 50 um grid over the L, VDD and VSS alternating in a
+  checkerboard. Each bump is a source point on M9 at its pad.
+* Macro power is the specification's figure at an access every cycle: 8 mW
+  for a 256 x 256 SRAM, 3 mW for a 256 x 64 SRAM, 3 mW for a 128 x 64 register
+  file and 2 mW for a 64 x 64 register file.
+* The IR limit is 3% per rail at 1.25 times virus power. Static drop is linear
+  in current, so we check at virus power against 3% / 1.25 = 2.4%. The drops
+  of the two levels add, so the partition gets 0.8% and the top 1.6%.
+* At the top, each partition instance is loaded with its own run's power,
+  cells and macros together (about 24 mW of macros a partition).
+
+Sizes
+-----
+
+The plan is about 26,000 cells a partition with eight macros and 17,000 cells
+of the top's own with six, 122,000 in all. ``QUEUE_DEPTH`` moves the
+partition's size most.
