@@ -56,13 +56,13 @@ batch's start, and a slot counter that starts at the destination's base offset.
 The base offset of destination ``d`` is the number of IDs of the batch whose
 destination is below ``d``. For each ID in turn:
 
-==================================  ============  ===========================  =========
-table entry at the ID's index       verdict       slot                          sent
-==================================  ============  ===========================  =========
-empty                               unique (0)    counter, then counter + 1     yes
-holds the same tag                  duplicate (1) the slot stored in the entry  no
-holds another tag                   collision (2) counter, then counter + 1     yes
-==================================  ============  ===========================  =========
+==================================  =============  ============================  =====
+table entry at the ID's index       verdict        slot                          sent
+==================================  =============  ============================  =====
+empty                               unique (0)     counter, then counter + 1     yes
+holds the same tag                  duplicate (1)  the slot stored in the entry  no
+holds another tag                   collision (2)  counter, then counter + 1     yes
+==================================  =============  ============================  =====
 
 A unique ID fills the entry with its tag and slot. A collision leaves the entry
 as it was, so the first ID to reach an entry keeps it for the whole batch. No
@@ -267,6 +267,8 @@ APB access during a core reset                         completes with PSLVERR, a
 APB access in the first cycle after a reset ends       completes normally
 BIST start while not idle                              refused, ``BIST_STATUS.refused`` set
 a counter increment in the cycle of COUNT_CLEAR        the counter reads 0 afterwards
+two engines' results for one lane in one cycle        both delivered, in either order
+``bist_start`` while a partition's test runs           ignored
 =====================================================  =================================================================
 
 Throughput and latency
@@ -342,5 +344,7 @@ Rules at the partition's ports:
   engine. Each engine starts with ``QUEUE_DEPTH`` credits after reset and
   returns one on ``cr_credit`` for each pop.
 * A verdict slot holds its value until ``vd_ready`` is high.
+* ``cr_done`` pulses come in batch order for each engine, a few cycles after
+  the close or the TLAST transfer. The top counts them and needs no timing.
 * The top's collector adds the partition number as ``dest[3:2]`` of each
   result.

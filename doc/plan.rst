@@ -98,22 +98,22 @@ Pipeline and latency
 The gradient path fixes the latency from the staging read to the inverse bank
 write at 18 cycles without contention. We use 12:
 
-=====  ===========================================  =========
-cycle  stage                                        level
-=====  ===========================================  =========
-1      staging read                                 top
-2      hash, credit check, lane select              top
-3      bus launch register, one copy an arm         top
-4      partition port register                      partition
-5      index and tag hash, queue write              partition
-6      pop, test-and-set, table access              partition
-7      tag compare, verdict, slot claim, send write partition
-8      verdict output register                      partition
-9      return capture                               top
-10     window write                                 top
-11     beat complete, bank write request            top
-12     bank write                                   top
-=====  ===========================================  =========
+=====  ============================================  =========
+cycle  stage                                         level
+=====  ============================================  =========
+1      staging read                                  top
+2      hash, credit check, lane select               top
+3      bus launch register, one copy an arm          top
+4      partition port register                       partition
+5      index and tag hash, queue write               partition
+6      pop, test-and-set, table access               partition
+7      tag compare, verdict, slot claim, send write  partition
+8      verdict output register                       partition
+9      return capture                                top
+10     window write                                  top
+11     beat complete, bank write request             top
+12     bank write                                    top
+=====  ============================================  =========
 
 Cycles 3 to 4 and 8 to 9 are whole cycles of wire between the levels. The bus
 of about 300 bits must reach the far arm around the corner of the L in one
