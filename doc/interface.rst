@@ -251,25 +251,24 @@ applied after the reset.
 Where requests meet
 -------------------
 
-=====================================================  =================================================================
-case                                                   outcome
-=====================================================  =================================================================
-two IDs of one destination in one beat                 handled in lane order, both in the same cycle at the queue
-a duplicate immediately after its first copy           duplicate, with the first copy's slot (table read after write)
-a collision followed at once by a new ID               collision takes counter ``c``, the new ID ``c + 1``; both sent
-the first ID of a batch right after the last of the    the first ID takes the new batch's base offset
-previous batch at one destination
-a batch while the other staging SRAM still scatters    ``ids_tready`` is low until a staging SRAM is free
-a batch while an older batch's inverse beats wait      results of the new batch wait; order is kept
-batch n+2 while a destination has not sent batch n     the scatter of batch n+2 waits
-owner map or batch size written while a batch is open  applies from the next batch; the open batch keeps its values
-APB access during a core reset                         completes with PSLVERR, applies nothing
-APB access in the first cycle after a reset ends       completes normally
-BIST start while not idle                              refused, ``BIST_STATUS.refused`` set
-a counter increment in the cycle of COUNT_CLEAR        the counter reads 0 afterwards
-two engines' results for one lane in one cycle        both delivered, in either order
-``bist_start`` while a partition's test runs           ignored
-=====================================================  =================================================================
+========================================================  ==============================================================
+case                                                      outcome
+========================================================  ==============================================================
+two IDs of one destination in one beat                    handled in lane order, both in the same cycle at the queue
+a duplicate immediately after its first copy              duplicate, with the first copy's slot (table read after write)
+a collision followed at once by a new ID                  collision takes counter ``c``, the new ID ``c + 1``, both sent
+a batch's first ID right after the previous batch's last  the first ID takes the new batch's base offset
+a batch while the other staging SRAM still scatters       ``ids_tready`` is low until a staging SRAM is free
+a batch while an older batch's inverse beats wait         results of the new batch wait, and order is kept
+batch n+2 while a destination has not sent batch n        the scatter of batch n+2 waits
+owner map or batch size written while a batch is open     applies from the next batch, the open batch keeps its values
+APB access during a core reset                            completes with PSLVERR and applies nothing
+APB access in the first cycle after a reset ends          completes normally
+BIST start while not idle                                 refused, ``BIST_STATUS.refused`` set
+a counter increment in the cycle of COUNT_CLEAR           the counter reads 0 afterwards
+two engines' results for one lane in one cycle            both delivered, in either order
+``bist_start`` while a partition's test runs              ignored
+========================================================  ==============================================================
 
 Throughput and latency
 ----------------------
