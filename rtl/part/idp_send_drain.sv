@@ -185,7 +185,8 @@ module idp_send_drain
   assign snd_tdata  = out_beat[127:0];
   assign snd_tdest  = out_beat[131:128];
   assign snd_tlast  = out_beat[132];
-  assign snd_tkeep  = {{8{out_beat[133]}}, 8'hff};
+  // The first ID of a beat is always present, so its bytes follow tvalid.
+  assign snd_tkeep  = {{8{out_beat[133]}}, {8{out_valid}}};
   assign snd_tvalid = out_valid;
 
   // TLAST TRANSFERS
