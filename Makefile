@@ -14,6 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT := R L
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -69,17 +71,20 @@ synth-%: $(BUILD)/%/synth.v
 # LAYOUT STAGES
 # Each stage reads the previous stage's database (the first reads the netlist) and writes
 # its own database, DEF and netlist.
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
+
+# Stages behind the clock tree read the SDC with the tree built and time both corners.
+tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	@$$(call content_stamp,$$@,$$(call stage_inputs,$(1),$(3),$(2)),$$(LIB_SLOW) $$(DONT_USE))
+	@$$(call content_stamp,$$@,$$(call stage_inputs,$(1),$(3),$(2)),$$(LIB_SLOW) $$(DONT_USE) $$(call tree_env,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): $(2)"
 	@$$(call logged,$(1),$(2),$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
-	  STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=flow/$(1)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
-	@grep -h -E '^(OUTLINE|CELLS|SCAN|TIMING):' $(BUILD)/$(1)/logs/$(2).log || true
+	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=flow/$(1)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h -E '^(OUTLINE|CELLS|SCAN|CLOCKS|TIMING|ROUTING):' $(BUILD)/$(1)/logs/$(2).log || true
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
@@ -87,7 +92,7 @@ endef
 stage_chain = $(if $(2),$(eval $(call stage_rules,$(1),$(firstword $(2)),$(3))) \
   $(call stage_chain,$(1),$(wordlist 2,$(words $(2)),$(2)),$(BUILD)/$(1)/$(firstword $(2)).odb))
 
-$(foreach block,$(BLOCKS),$(call stage_chain,$(block),$($(block)_STAGES),$(BUILD)/$(block)/synth.v))
+$(foreach block,$(BLOCKS),$(call stage_chain,$(block),$($(block)_STAGES) $($(block)_ROUTE_STAGES),$(BUILD)/$(block)/synth.v))
 
 # BLOCK TARGETS
 # ci-BLOCK runs the flow to the stage that CI places to, whose own checks fail the run on
@@ -112,20 +117,6 @@ targets-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	  STAGE=targets STAGE_INPUT=$$< STAGE_SCRIPT=scripts/check_targets.tcl SAVE_STAGE=0 $$(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h '^TARGETS' $(BUILD)/$(1)/logs/targets.log
 
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
-
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
-	@echo "$(1): abstract and slow timing model"
-	@$$(call logged,$(1),abstract_ss,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" CORNER=ss \
-	  STAGE_INPUT=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract $$(RUN_ROUTER) flow/lib/abstract.tcl)
-
-# Each corner's model is written in a session of its own, or the fast model takes the slow
-# clock-to-output.
-$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
-	@echo "$(1): fast timing model"
-	@$$(call logged,$(1),abstract_ff,$$(call block_env,$(1)) LIBERTY="$$(LIB_FAST)" CORNER=ff \
-	  STAGE_INPUT=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract $$(RUN_ROUTER) flow/lib/abstract.tcl)
-
 image-$(1): $(BUILD)/$(1)/placed.png
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
@@ -133,10 +124,78 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	@$$(call logged,$(1),image,$$(call block_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
 	  IMAGE_FILE=$$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
 
-.PHONY: place-$(1) ci-$(1) equiv-$(1) targets-$(1) abstract-$(1) image-$(1)
+.PHONY: place-$(1) ci-$(1) equiv-$(1) targets-$(1) image-$(1)
+endef
+
+# HAND-OFF VIEWS
+# A block with routing stages hands over views of its final database. The extraction runs
+# in a session of its own, since it drops the router's patches from the database.
+final_stage = $(lastword $($(1)_STAGES) $($(1)_ROUTE_STAGES))
+
+define view_rules
+$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/$(call final_stage,$(1)).odb flow/lib/parasitics.tcl
+	@echo "$(1): parasitics"
+	@$$(call logged,$(1),parasitics,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" \
+	  STAGE_INPUT=$$< SPEF_FILE=$$@ $$(RUN_ROUTER) flow/lib/parasitics.tcl)
+
+# Each mode is timed in a session of its own, with both corners loaded.
+timing-$(1): $(BUILD)/$(1)/$(1).spef flow/lib/timing.tcl
+	@echo "$(1): timing of the final layout"
+	@for sdc in $$($(1)_MODE_SDC); do \
+	  mode=$$$$(basename $$$$sdc .sdc); \
+	  $$(call logged,$(1),timing_$$$$mode,$$(call block_env,$(1)) SDC_FILE=$$$$sdc MODE=$$$$mode \
+	    LIBERTY="$$(LIB_SLOW)" LIBERTY_FAST="$$(LIB_FAST)" CLOCK_TREE_BUILT=1 \
+	    STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< $$(RUN_ROUTER) flow/lib/timing.tcl) || exit 1; \
+	  grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/$(1)/logs/timing_$$$$mode.log; \
+	done
+
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
+
+# Each corner's model is written in a session of its own, or the fast model takes the slow
+# clock-to-output.
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
+	@echo "$(1): abstract and slow timing model"
+	@$$(call logged,$(1),abstract_ss,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" CORNER=ss \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
+	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
+	@echo "$(1): fast timing model"
+	@$$(call logged,$(1),abstract_ff,$$(call block_env,$(1)) LIBERTY="$$(LIB_FAST)" CORNER=ff \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
+	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+# The macros' layouts stay empty where the kit has none.
+gds-$(1): $(BUILD)/$(1)/$(call final_stage,$(1)).gds
+
+$(BUILD)/$(1)/$(call final_stage,$(1)).gds: $(BUILD)/$(1)/$(call final_stage,$(1)).odb flow/lib/stream.py
+	@echo "$(1): GDS"
+	@$$(call logged,$(1),gds,LEF_FILES="$$(TECH_LEF) $$(CELL_LEF) $$($(1)_MACRO_LEF)" \
+	  GDS_FILES="$$(CELL_GDS)" GDS_ALLOW_EMPTY='$$($(1)_GDS_ALLOW_EMPTY)' \
+	  klayout -zz -rd layer_tech=$$(KLAYOUT_TECH) -rd design=$$($(1)_TOP) \
+	  -rd def_file=$(BUILD)/$(1)/$(call final_stage,$(1)).def -rd gds_file=$$@ -r flow/lib/stream.py)
+
+routed-image-$(1): $(BUILD)/$(1)/routed.png
+
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/$(call final_stage,$(1)).odb
+	@echo "$(1): picture of the routed block"
+	@$$(call logged,$(1),routed_image,$$(call block_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/$(call final_stage,$(1)).def \
+	  IMAGE_FILE=$$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
+
+views-$(1): abstract-$(1) gds-$(1) routed-image-$(1) $(BUILD)/$(1)/$(1).spef
+
+# SIGN-OFF
+# A whole run takes about twenty minutes and up to 30 GB: run one at a time.
+signoff-$(1): views-$(1) $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml
+
+.PHONY: timing-$(1) abstract-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+routed_blocks = $(foreach block,$(BLOCKS),$(if $($(block)_ROUTE_STAGES),$(block)))
+$(foreach block,$(routed_blocks),$(eval $(call view_rules,$(block))))
 
 # CHECK CASES
 # Each case in tests/cases plants one fault in a copy of a block's database or constraints

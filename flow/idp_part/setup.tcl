@@ -22,3 +22,24 @@ set scan_in scan_in
 set scan_out scan_out
 set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# The kit's estimate for clock wires (51 ohm/um) is about the lower layers'. The tree runs
+# on M5 and above, at 19 ohm/um.
+set clock_wire_layer M5
+set clock_layers M4-M6
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set max_skew 60
+set max_sink_slew 60
+
+# REPAIR
+# Hold is met with 10 ps in hand, which covers the difference between flat timing and the
+# partition's own.
+set setup_margin 10
+set hold_margin 10
+set scan_mode_ports {scan_en test_mode}
+
+# ROUTING
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

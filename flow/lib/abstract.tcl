@@ -6,9 +6,9 @@ read_db $::env(STAGE_INPUT)
 
 # The models leave out the port drivers, which the top times itself.
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF_FILE)
 
 set top $::env(DESIGN_TOP)
 set corner $::env(CORNER)

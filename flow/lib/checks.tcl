@@ -115,3 +115,19 @@ proc check_supply {{legalized 0}} {
   }
   puts "CHECK: every supply pin connected"
 }
+
+# ROUTING
+# Markers in a report of detailed_route, each starting with its violation type.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  foreach line [split [read [set channel [open $report]]] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}

@@ -5,13 +5,25 @@ proc env_list {name} {
   return $::env($name)
 }
 
+# With LIBERTY_FAST given, the session times the slow and the fast corner together, so
+# that repairs see hold at both. The macros have one view, which serves both corners.
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat [env_list CELL_LEF] [env_list MACRO_LEF]] {
     read_lef $lef
   }
+  if {![llength [env_list LIBERTY_FAST]]} {
+    foreach lib [concat [env_list LIBERTY] [env_list MACRO_LIB]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib [concat [env_list LIBERTY] [env_list MACRO_LIB]] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [env_list LIBERTY_FAST] [env_list MACRO_LIB]] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -115,13 +127,57 @@ proc report_cell_count {} {
   puts [format "CELLS: %d cells of %.1f um2, macros %.1f um2" $cells $area $macro_area]
 }
 
+# Logic cells by threshold voltage, and the utilization of the core by cells, taps and
+# macros, fill left out.
+proc report_cell_mix {} {
+  set block [ord::get_db_block]
+  set counts {R 0 L 0 SL 0}
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + [master_area $master]}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set core [$block getCoreArea]
+  set utilization [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+  puts [format "CELLS: %d logic cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%, utilization %.1f%%" $total \
+    [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * [dict get $counts L] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}] $utilization]
+}
+
 proc report_timing_summary {} {
   set file [report_file timing]
   report_worst_slack -max > $file
   report_tns >> $file
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $file
   report_design_area >> $file
-  puts "TIMING: worst setup slack [format %.1f [sta::worst_slack -max]], TNS [format %.1f [sta::total_negative_slack -max]]"
+  if {[llength [sta::scenes]] == 1} {
+    puts "TIMING: worst setup slack [format %.1f [sta::worst_slack -max]], TNS [format %.1f [sta::total_negative_slack -max]]"
+    return
+  }
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} >> $file
+  foreach scene [sta::scenes] {
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    puts [format "TIMING: %s setup slack %.1f, hold slack %.1f" [$scene name] $setup $hold]
+  }
+  puts "TIMING: setup TNS [format %.1f [sta::total_negative_slack -max]], hold TNS [format %.1f [sta::total_negative_slack -min]]"
+}
+
+# Earliest and latest arrival at the clock pins of registers and macros, derates included,
+# at each corner.
+proc report_clock_spread {} {
+  foreach scene [sta::scenes] {
+    with_output_to_variable report { report_clock_latency -scenes [$scene name] }
+    if {[regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $report -> early late spread]} {
+      puts [format "CLOCKS: %s latency %.1f to %.1f ps, spread %.1f ps" [$scene name] $early $late $spread]
+    }
+  }
 }
 
 # Loads of a port's net and of the buffer tree behind it, by depth.

@@ -4,8 +4,15 @@ source $lib_dir/checks.tcl
 source $lib_dir/scan.tcl
 
 set_thread_count $::env(THREADS)
+if {[env_list ROUTER_HOOKS] ne ""} {
+  source $::env(ROUTER_HOOKS)
+}
 read_libraries
 open_input $::env(STAGE_INPUT)
+# Behind the tree the SDC propagates the clock and counts port budgets from its mean arrival.
+if {[env_list CLOCK_TREE_BUILT] eq "1"} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
