@@ -24,6 +24,7 @@ corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz))
 LIB_SLOW := $(call corner_libs,SS)
 LIB_FAST := $(call corner_libs,FF)
+LIB_TYPICAL := $(call corner_libs,TT)
 
 # The weak cells that the kit's platform bars to ease congestion, and the flops that have
 # no scan twin. Synthesis never maps to scan flops: they replace the plain ones after the
@@ -149,7 +150,8 @@ timing-$(1): $(BUILD)/$(1)/$(1).spef flow/lib/timing.tcl
 	  grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/$(1)/logs/timing_$$$$mode.log; \
 	done
 
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib \
+  $(BUILD)/$(1)/abstract/$(1)_tt.lib
 
 # Each corner's model is written in a session of its own, or the fast model takes the slow
 # clock-to-output.
@@ -162,6 +164,14 @@ $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$
 $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
 	@echo "$(1): fast timing model"
 	@$$(call logged,$(1),abstract_ff,$$(call block_env,$(1)) LIBERTY="$$(LIB_FAST)" CORNER=ff \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
+	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+# Sign-off times the typical corner too, and a block with only a slow view there would be
+# taken as typical-only.
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
+	@echo "$(1): typical timing model"
+	@$$(call logged,$(1),abstract_tt,$$(call block_env,$(1)) LIBERTY="$$(LIB_TYPICAL)" CORNER=tt \
 	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
 	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
 
@@ -201,6 +211,10 @@ $(foreach block,$(routed_blocks),$(eval $(call view_rules,$(block))))
 # Each case in tests/cases plants one fault in a copy of a block's database or constraints
 # and must be stopped by the check it names.
 include tests/cases/cases.mk
+
+# TOP LEVEL
+# The top's own rules come after the stage chain that they call.
+include flow/idp_top/top.mk
 
 FORCE:
 

@@ -88,7 +88,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/idp_top/block.mk",
+    "config": "flow/idp_top/top.mk",
     "sdc": [
       "constraints/idp_top/func.sdc"
     ]

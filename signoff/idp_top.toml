@@ -1,4 +1,4 @@
-include = ["signoff/idp_top.limits.toml"]
+include = ["signoff/idp_top.limits.toml", "signoff/idp_top.bumps.toml"]
 design = "design.json"
 
 [[mode]]
@@ -30,7 +30,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "idp_part"
 lef = "build/idp_part/abstract/idp_part.lef"
 gds = "build/idp_part/final.gds"
-lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", fast = "build/idp_part/abstract/idp_part_ff.lib" }
+lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_part/abstract/idp_part_tt.lib", fast = "build/idp_part/abstract/idp_part_ff.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The polygon core keeps every strap out of the notch. M5 and M6 stop at the
+# partitions, whose obstructions cover M1 to M6, while M7 and above run over
+# them.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+foreach {layer width pitch offset} $grid_straps {
+  add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2.0 - $width}] -starts_with POWER -extend_to_boundary
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default cut pitches break the deck's V6 spacing and the M8 to M9 arrays.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their own grid ends in M6 supply pins, which the M7 straps join.
+define_pdn_grid -name partition -macro -cells "^$partition_master\$" -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+# Supply pins are M4 bars across each macro, joined to the M5 straps above.
+define_pdn_grid -name sram -macro -cells "^($staging_master|$bank_master)\$" -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_supply

@@ -1,0 +1,62 @@
+idp_top_TOP := idp_top
+idp_top_RTL := $(call rtl_list,rtl/top.f,rtl/top)
+idp_top_SDC := constraints/idp_top/func.sdc
+idp_top_MODE_SDC := constraints/idp_top/func.sdc constraints/idp_top/shift.sdc
+idp_top_MACROS := fakeram7_256x256 fakeregfile_64x64
+idp_top_STAGES := floorplan grid pins scan global_place detail_place
+
+# The partitions are hardened blocks: the top reads their abstract and slow timing model.
+idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib
+idp_top_MACRO_LEF := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(BUILD)/idp_part/abstract/idp_part.lef
+idp_top_MACRO_LIB := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  $(BUILD)/idp_part/abstract/idp_part_ss.lib
+
+$(BUILD)/idp_top/synth.stamp: $(idp_top_PART_VIEWS)
+
+$(call stage_chain,idp_top,$(idp_top_STAGES),$(BUILD)/idp_top/synth.v)
+
+top_env = $(call block_env,idp_top) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)"
+
+# TARGETS
+place-idp_top: detail_place-idp_top
+
+# Sign-off's early run holds the constraints to the limits on the synthesized netlist.
+early-idp_top: $(BUILD)/idp_top/synth.v
+	signoff run signoff/idp_top.toml --early $<
+
+# The bump list for sign-off comes from the grid that the flow built.
+bumps-idp_top: $(BUILD)/idp_top/grid.odb
+	@echo "idp_top: bump sources"
+	@$(call logged,idp_top,bumps,$(top_env) STAGE=bumps STAGE_INPUT=$< STAGE_SCRIPT=flow/idp_top/bumps.tcl \
+	  SAVE_STAGE=0 BUMPS_TOML=signoff/idp_top.bumps.toml $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^bumps:' $(BUILD)/idp_top/logs/bumps.log
+
+targets-idp_top: $(BUILD)/idp_top/detail_place.odb
+	@echo "idp_top: floorplan targets"
+	@$(call logged,idp_top,targets,$(top_env) STAGE=targets STAGE_INPUT=$< STAGE_SCRIPT=flow/idp_top/check.tcl \
+	  SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^TARGETS' $(BUILD)/idp_top/logs/targets.log
+
+image-idp_top: $(BUILD)/idp_top/placed.png
+
+$(BUILD)/idp_top/placed.png: $(BUILD)/idp_top/detail_place.odb
+	@echo "idp_top: picture of the placed top"
+	@$(call logged,idp_top,image,$(call block_env,idp_top) IMAGE_DEF=$(BUILD)/idp_top/detail_place.def \
+	  IMAGE_FILE=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/idp_top/image.tcl)
+
+# CHECK CASES
+# Each plants one fault in a copy of the placed top, or of its grid, and must be
+# caught by the floorplan check or the bump generator.
+TOP_CASES := top_notch top_orientation top_channel top_pins top_layers top_bumps top_bump_file
+
+$(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/idp_top/detail_place.odb $(BUILD)/idp_top/grid.odb
+	@tests/cases/expect_failure.sh tests/cases/$* $(BUILD)/cases/$*/log \
+	  env $(top_env) BUILD_DIR=$(BUILD)/cases/$* STAGE=$* SAVE_STAGE=0 \
+	  STAGE_INPUT=$(if $(filter top_bumps,$*),$(BUILD)/idp_top/grid.odb,$<) \
+	  STAGE_SCRIPT=tests/cases/$*/plant.tcl $(RUN_ROUTER) flow/lib/stage.tcl
+
+top-cases: $(addprefix case-,$(TOP_CASES))
+
+.PHONY: place-idp_top early-idp_top bumps-idp_top targets-idp_top image-idp_top top-cases \
+  $(addprefix case-,$(TOP_CASES))
