@@ -219,3 +219,23 @@ include flow/idp_top/top.mk
 FORCE:
 
 .PHONY: FORCE
+
+# CONTINUOUS INTEGRATION
+# Each step is one target, so that a failing step does not hide the others. The
+# function checks run at both levels, since the partition is tested where it stands.
+early-idp_part: $(BUILD)/idp_part/global_place.odb
+	signoff run signoff/idp_part.toml --early $(BUILD)/idp_part/global_place.def
+
+function-idp_part:
+	signoff run signoff/idp_part.toml --only lock,design,bench
+
+function-idp_top:
+	signoff run signoff/idp_top.toml --only lock,design,bench
+
+CI_STEPS := function-idp_top function-idp_part ci-idp_part equiv-idp_part early-idp_part \
+  targets-idp_part cases early-idp_top targets-idp_top top-cases
+
+ci:
+	@scripts/run_steps.sh $(CI_STEPS)
+
+.PHONY: early-idp_part function-idp_part function-idp_top ci
