@@ -102,10 +102,11 @@ module idp_verdict_return
       end
     end
 
-    // A result goes straight to the output register only when the lane is
-    // empty, so the holding entries never depend on vd_ready.
-    assign bypass   = !out_valid && hold_count == 2'd0 && arrive != '0;
+    // A result goes straight to the output register whenever that register
+    // loads and no older result is held. Holding it back while the top takes
+    // the previous one would leave the slot empty for a cycle.
     assign out_load = !out_valid || vd_ready[lane];
+    assign bypass   = out_load && hold_count == 2'd0 && arrive != '0;
 
     // The others take consecutive holding entries in engine order.
     always_comb begin
