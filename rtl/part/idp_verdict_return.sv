@@ -73,6 +73,7 @@ module idp_verdict_return
     logic                  out_valid;
     logic [ENTRY_BITS-1:0] out_entry;
     logic                  out_load;
+    logic                  hold_take;
     logic [ENTRY_BITS-1:0] first_arrival;
     logic [ENTRY_BITS-1:0] hold [2];
     logic                  hold_write_ptr;
@@ -102,11 +103,16 @@ module idp_verdict_return
       end
     end
 
-    // A result goes straight to the output register whenever that register
-    // loads and no older result is held. Holding it back while the top takes
-    // the previous one would leave the slot empty for a cycle.
+    // A result goes straight to the output register only when the lane is
+    // empty, so the holding entries never depend on vd_ready.
+    assign bypass   = !out_valid && hold_count == 2'd0 && arrive != '0;
     assign out_load = !out_valid || vd_ready[lane];
-    assign bypass   = out_load && hold_count == 2'd0 && arrive != '0;
+
+    // When the top takes the output while the holding entries are empty, the
+    // first arrival is loaded from the entry that it is written to in the
+    // same cycle, and that entry is skipped. Otherwise the slot would stay
+    // empty for a cycle, and vd_ready reaches only the pointers and counts.
+    assign hold_take = out_load && (hold_count != 2'd0 || (out_valid && arrive != '0));
 
     // The others take consecutive holding entries in engine order.
     always_comb begin
@@ -149,7 +155,7 @@ module idp_verdict_return
         out_valid      <= 1'b0;
       end else begin
         hold_write_ptr <= hold_write_ptr ^ hold_writes[0];
-        if (out_load && hold_count != 2'd0) begin
+        if (hold_take) begin
           hold_read_ptr <= !hold_read_ptr;
           hold_count    <= hold_count + hold_writes - 1'b1;
           out_valid     <= 1'b1;
