@@ -617,4 +617,27 @@ module idp_top
     .part_fail   (part_bist_fail)
   );
 
+  // CHECKS
+  // A beat read from staging while the collector is idle meets no contention,
+  // and must be written to its inverse bank within 18 cycles of the read,
+  // both cycles counted.
+  logic       lone_timed;
+  logic [4:0] lone_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lone_timed  <= 1'b0;
+      lone_cycles <= '0;
+    end else if (!lone_timed) begin
+      lone_timed  <= staging_read != '0 && collect_idle;
+      lone_cycles <= 5'd2;
+    end else if (bank_write != '0) begin
+      lone_timed <= 1'b0;
+    end else if (lone_cycles != '1) begin
+      lone_cycles <= lone_cycles + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n) lone_timed && bank_write != '0 |-> lone_cycles <= 5'd18);
+
 endmodule
