@@ -29,16 +29,62 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "idp_part"
 lef = "build/idp_part/abstract/idp_part.lef"
-gds = "build/idp_part/final.gds"
+gds = "build/idp_part/finish.gds"
 lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_part/abstract/idp_part_tt.lib", fast = "build/idp_part/abstract/idp_part_ff.lib" }
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after placement"
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_nw_reset.stage1", "u_nw_reset.stage2", "u_se_reset.stage1", "u_se_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through u_core_reset, which also clears the two arm synchronizers that release the partitions' reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through u_apb_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset falls with rst_n through the clear of u_core_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "the bridge's four-phase request and acknowledge, each through an idp_sync of two stages in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen; the core side reads them only once the request has passed u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the APB side reads them only once the acknowledge has passed u_apb.u_ack_sync"
+
+# POWER
+# The virus window of the workload run. Each partition instance takes the power
+# of the partition's own run.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [files]
 synth = "build/idp_top/synth.v"
-def = "build/idp_top/final.def"
-gds = "build/idp_top/final.gds"
+def = "build/idp_top/finish.def"
+gds = "build/idp_top/finish.gds"

@@ -20,32 +20,12 @@ report_timing_summary
 report_cell_count
 
 # UTILIZATION
-# Everything placed over the area of the L, and the top's own cells and taps
-# over the rows that the macros leave.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-lassign [notch_corner] notch_x notch_y
-set l_area [expr {[microns [$die dx]] * [microns [$die dy]] - ([microns [$die xMax]] - $notch_x) * ([microns [$die yMax]] - $notch_y)}]
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-}
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
-  } else {
-    set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
-  }
-}
-puts [format "UTILIZATION: %.1f%% of the L (%.0f um2), top cells %.1f%% of the rows (%.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $l_area [expr {100.0 * $cell_area / $row_area}] $row_area]
+report_utilization
 
 # PARTITION PORTS
 # The broadcast bus and the verdict return cross the L to the far arm, so
 # the worst path into and out of each partition is reported on its own.
+set block [ord::get_db_block]
 set file [report_file partitions]
 set report [open $file w]
 foreach inst [instances_of $partition_master] {

@@ -35,4 +35,26 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# NOTCH CORNER
+# The top row's M2 rail in the strip beside the notch reaches 9 nm above the
+# die, and the router's checker finds the notch's corner within the line-end
+# keep-out (31 nm) of its end. The rail is cut back 20 nm, to its last via.
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+set notch_edge [dbu [lindex [notch_corner] 0]]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set rails [lmap box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      if {[$box yMax] <= $die_top || $notch_edge - [$box xMax] > [dbu 0.1]} continue
+      set box
+    }]
+    foreach box $rails {
+      set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [expr {[$box xMax] - [dbu 0.02]}] [$box yMax] [$box getWireShapeType]]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire {*}$shape
+    }
+  }
+}
+
 check_supply

@@ -23,6 +23,11 @@ set macro_halo_x 1.08
 set macro_halo_y 0.54
 set tap_distance 25.0
 
+# PLACEMENT
+# The top's own cells fill an eighth of its rows. A low density spreads them
+# and leaves room for the wires that converge on the spines.
+set placement_density 0.4
+
 # PINS
 # The router takes the notch for an obstruction and marks any shape that
 # touches it, so pins on the notch's edges end this far inside the die.
@@ -62,6 +67,34 @@ set scan_in scan_in
 set scan_out scan_out
 set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# The tree runs on M4 to M7 and crosses the partitions on M7 alone. Its wires are
+# estimated at M5's resistance, as in the partition, since the kit's estimate for
+# clock wires is that of the lower layers. The partitions' registers sit some
+# 450 ps down the tree, where the 5% derates alone spread the arrivals by about
+# 45 ps, so the sinks get a sharper slew aim than in the partition.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set max_skew 40
+set max_sink_slew 40
+
+# REPAIR
+# The router's own repair against crosstalk is turned off, as sign-off times
+# without it, and over the partitions it buffered a fifth of the top's nets.
+set setup_margin 10
+set hold_margin 10
+skip_crosstalk_repair
+
+# ROUTING
+# M7 carries only straight wires over the partitions, where the send ports
+# above u_part2 take every other free track, so it keeps nearly all of its
+# capacity.
+set routing_adjustment 0.2
+set top_signal_layer M7
+set top_layer_adjustment 0.05
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # QUERIES
 # The die is an L: the lower left corner of the notch is the polygon's one
@@ -103,4 +136,72 @@ proc on_strap {straps net x y} {
     }
   }
   return 0
+}
+
+# Everything placed over the area of the L, and the top's own cells and taps
+# over the rows that the macros leave. Fill is left out.
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  lassign [notch_corner] notch_x notch_y
+  set l_area [expr {[microns [$die dx]] * [microns [$die dy]] - ([microns [$die xMax]] - $notch_x) * ([microns [$die yMax]] - $notch_y)}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  puts [format "UTILIZATION: %.1f%% of the L (%.0f um2), top cells %.1f%% of the rows (%.0f um2)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $l_area [expr {100.0 * $cell_area / $row_area}] $row_area]
+}
+
+# Earliest and latest arrival of clk at the top's registers, the SRAM clock pins
+# and the partitions' registers, whose share the partition's model gives,
+# derates included, at each corner.
+proc report_hierarchy_spread {} {
+  foreach scene [sta::scenes] {
+    with_output_to_variable report {
+      report_clock_latency -clock clk -scenes [$scene name] -include_internal_latency
+    }
+    if {[regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $report -> early late spread]} {
+      puts [format "CLOCKS: %s through the partitions latency %.1f to %.1f ps, spread %.1f ps" \
+        [$scene name] $early $late $spread]
+    }
+  }
+}
+
+# MODES
+# Sessions behind the tree time both modes, each at both corners, so that repairs
+# see the shift paths that test_mode opens too: the scan inputs, the resets that
+# bypass their synchronizers and the APB side on clk. The stage has read the
+# functional SDC into the default mode, which the first named mode replaces.
+# The partition's slow model was read for both corners, and the last library
+# read gives a corner its delays, so the fast model is read over it there.
+if {[llength [env_list LIBERTY_FAST]]} {
+  set slow_libraries [concat [env_list LIBERTY] [env_list MACRO_LIB]]
+  set fast_libraries [env_list LIBERTY_FAST]
+  foreach lib [env_list MACRO_LIB] {
+    if {[string match *_ss.lib $lib]} {
+      set lib [string map {_ss.lib _ff.lib} $lib]
+      read_liberty -corner fast $lib
+    }
+    lappend fast_libraries $lib
+  }
+
+  set_mode func
+  read_constraints $::env(SDC_FILE)
+  set_mode shift
+  read_constraints [lsearch -inline [env_list MODE_SDC] */shift.sdc]
+  define_scene shift_slow -mode shift -liberty $slow_libraries
+  define_scene shift_fast -mode shift -liberty $fast_libraries
+  set_mode func
 }

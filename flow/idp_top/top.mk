@@ -4,9 +4,12 @@ idp_top_SDC := constraints/idp_top/func.sdc
 idp_top_MODE_SDC := constraints/idp_top/func.sdc constraints/idp_top/shift.sdc
 idp_top_MACROS := fakeram7_256x256 fakeregfile_64x64
 idp_top_STAGES := floorplan grid pins scan global_place detail_place
+idp_top_ROUTE_STAGES := clock_tree repair route finish
+idp_top_TREE_STAGES := repair route finish
 
-# The partitions are hardened blocks: the top reads their abstract and slow timing model.
-idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib
+# The partitions are hardened blocks: the top reads their abstract and timing models.
+idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib \
+  $(BUILD)/idp_part/abstract/idp_part_ff.lib
 idp_top_MACRO_LEF := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
   $(BUILD)/idp_part/abstract/idp_part.lef
 idp_top_MACRO_LIB := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
@@ -14,7 +17,10 @@ idp_top_MACRO_LIB := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lib/NLDM/
 
 $(BUILD)/idp_top/synth.stamp: $(idp_top_PART_VIEWS)
 
-$(call stage_chain,idp_top,$(idp_top_STAGES),$(BUILD)/idp_top/synth.v)
+$(call stage_chain,idp_top,$(idp_top_STAGES) $(idp_top_ROUTE_STAGES),$(BUILD)/idp_top/synth.v)
+
+# The router may take eight threads.
+$(BUILD)/idp_top/route.odb: private THREADS := 8
 
 top_env = $(call block_env,idp_top) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)"
 
@@ -45,6 +51,52 @@ $(BUILD)/idp_top/placed.png: $(BUILD)/idp_top/detail_place.odb
 	@$(call logged,idp_top,image,$(call block_env,idp_top) IMAGE_DEF=$(BUILD)/idp_top/detail_place.def \
 	  IMAGE_FILE=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/idp_top/image.tcl)
 
+# VIEWS
+# Parasitics, timing of both modes at both corners, the GDS with the partition's
+# own merged in, and a picture of the routed top.
+$(BUILD)/idp_top/idp_top.spef: $(BUILD)/idp_top/finish.odb flow/lib/parasitics.tcl
+	@echo "idp_top: parasitics"
+	@$(call logged,idp_top,parasitics,$(top_env) STAGE_INPUT=$< SPEF_FILE=$@ $(RUN_ROUTER) flow/lib/parasitics.tcl)
+
+timing-idp_top: $(BUILD)/idp_top/idp_top.spef flow/idp_top/timing.tcl
+	@echo "idp_top: timing of the final layout"
+	@$(call logged,idp_top,timing,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 STAGE=timing \
+	  STAGE_INPUT=$(BUILD)/idp_top/finish.odb STAGE_SCRIPT=flow/idp_top/timing.tcl SPEF_FILE=$< SAVE_STAGE=0 \
+	  $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/idp_top/logs/timing.log
+
+# KLayout reads relative LEF paths from the DEF's folder.
+gds-idp_top: $(BUILD)/idp_top/finish.gds
+
+$(BUILD)/idp_top/finish.gds: $(BUILD)/idp_top/finish.odb $(BUILD)/idp_part/finish.gds flow/lib/stream.py
+	@echo "idp_top: GDS"
+	@$(call logged,idp_top,gds,LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(idp_top_MACRO_LEF))" \
+	  GDS_FILES="$(CELL_GDS)" BLOCK_GDS_FILES=$(BUILD)/idp_part/finish.gds GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -rd layer_tech=$(KLAYOUT_TECH) -rd design=idp_top \
+	  -rd def_file=$(BUILD)/idp_top/finish.def -rd gds_file=$@ -r flow/lib/stream.py)
+
+routed-image-idp_top: $(BUILD)/idp_top/routed.png
+
+$(BUILD)/idp_top/routed.png: $(BUILD)/idp_top/finish.odb
+	@echo "idp_top: picture of the routed top"
+	@$(call logged,idp_top,routed_image,$(call block_env,idp_top) IMAGE_DEF=$(BUILD)/idp_top/finish.def \
+	  IMAGE_FILE=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
+
+# The floorplan check again on the routed top, whose wires must also keep out
+# of the notch and below M8.
+routed-targets-idp_top: $(BUILD)/idp_top/finish.odb
+	@echo "idp_top: floorplan targets of the routed top"
+	@$(call logged,idp_top,routed_targets,$(top_env) STAGE=routed_targets STAGE_INPUT=$< \
+	  STAGE_SCRIPT=flow/idp_top/check.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^TARGETS: \(met\|fault\)' $(BUILD)/idp_top/logs/routed_targets.log
+
+views-idp_top: timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top
+
+# SIGN-OFF
+# A whole run of the top takes about half an hour: run one at a time.
+signoff-idp_top: views-idp_top
+	signoff run signoff/idp_top.toml
+
 # CHECK CASES
 # Each plants one fault in a copy of the placed top, or of its grid, and must be
 # caught by the floorplan check or the bump generator.
@@ -59,4 +111,5 @@ $(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/idp_top/detail_place.odb $(BUI
 top-cases: $(addprefix case-,$(TOP_CASES))
 
 .PHONY: place-idp_top early-idp_top bumps-idp_top targets-idp_top image-idp_top top-cases \
+  timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top views-idp_top signoff-idp_top \
   $(addprefix case-,$(TOP_CASES))

@@ -25,6 +25,23 @@ for cell in layout.each_cell():
 for gds in os.environ["GDS_FILES"].split():
     layout.read(gds)
 
+# HARDENED BLOCKS
+# A block's GDS also holds the kit's cells and the vias that it shares with the
+# design, which are kept as read above. Only the block's own cell, emptied and
+# marked as a ghost, takes the block's layout.
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for gds in os.environ.get("BLOCK_GDS_FILES", "").split():
+    block = pya.Layout()
+    block.read(gds)
+    cell = layout.cell(block.top_cell().name)
+    if cell is None:
+        print("stream: %s is placed nowhere in %s" % (block.top_cell().name, design))
+        sys.exit(1)
+    cell.clear()
+    cell.ghost_cell = True
+    layout.read(gds, skip)
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(top)
