@@ -54,6 +54,7 @@ module idp_send_drain
   logic [BEAT_BITS-1:0] arrival;
   logic                 out_valid;
   logic [BEAT_BITS-1:0] out_beat;
+  logic                 out_last;
   logic                 out_load;
   logic                 bypass;
   logic [BEAT_BITS-1:0] hold [2];
@@ -182,9 +183,18 @@ module idp_send_drain
       out_beat <= (hold_count != 2'd0) ? hold[hold_read_ptr] : arrival;
   end
 
+  // TLAST is reset and loaded only with a beat, so it is never unknown while
+  // the output register is empty.
+  always_ff @(posedge clk) begin
+    if (reset)
+      out_last <= 1'b0;
+    else if (out_load)
+      out_last <= (hold_count != 2'd0) ? hold[hold_read_ptr][132] : bypass && arrival[132];
+  end
+
   assign snd_tdata  = out_beat[127:0];
   assign snd_tdest  = out_beat[131:128];
-  assign snd_tlast  = out_beat[132];
+  assign snd_tlast  = out_last;
   // The first ID of a beat is always present, so its bytes follow tvalid.
   assign snd_tkeep  = {{8{out_beat[133]}}, {8{out_valid}}};
   assign snd_tvalid = out_valid;
