@@ -99,12 +99,14 @@ presetn           in    1      APB reset, active low, asynchronous assertion
 scan_en           in    1      scan shift enable; 0 in functional use
 test_mode         in    1      scan test mode; 0 in functional use
 scan_in           in    40     scan chain inputs
-scan_out          out   40     scan chain outputs; 0 in functional use
+scan_out          out   40     scan chain outputs; carry no meaning outside shift mode
 ================  ====  =====  ==========================================================
 
 Chains 0 to 7 are the top's own. Chains ``8 + 8p`` to ``15 + 8p`` belong to
 partition ``p``. Scan is stitched after synthesis; before that ``scan_out`` is
-tied low.
+tied low. After stitching, each ``scan_out`` is driven by the last flip-flop of
+its chain in every mode, so outside shift mode it shows that flip-flop's
+state, which may be unknown after a reset.
 
 ID stream (``ids_``), slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,214 @@
+`timescale 1ns/1ps
+
+module four_state_idp_top;
+
+  localparam real CLK_PERIOD = 1.0;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam int RESET_CYCLES = 100;       // clk cycles with both resets low
+  localparam int SETTLE_CYCLES = 20;       // clk cycles from release to the first check
+  localparam int CHECK_CYCLES = 300;       // clk cycles checked
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n;
+  logic presetn;
+
+  logic [39:0]  scan_in;
+  logic [255:0] ids_tdata;
+  logic         ids_tvalid;
+  logic         snd0_tready;
+  logic         snd1_tready;
+  logic         snd2_tready;
+  logic         snd3_tready;
+  logic         inv_tready;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+
+  wire [39:0]  scan_out;
+  wire         ids_tready;
+  wire [127:0] snd0_tdata, snd1_tdata, snd2_tdata, snd3_tdata;
+  wire [15:0]  snd0_tkeep, snd1_tkeep, snd2_tkeep, snd3_tkeep;
+  wire [3:0]   snd0_tdest, snd1_tdest, snd2_tdest, snd3_tdest;
+  wire         snd0_tlast, snd1_tlast, snd2_tlast, snd3_tlast;
+  wire         snd0_tvalid, snd1_tvalid, snd2_tvalid, snd3_tvalid;
+  wire [255:0] inv_tdata;
+  wire [31:0]  inv_tkeep;
+  wire         inv_tlast;
+  wire         inv_tvalid;
+  wire [31:0]  apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  // CLOCKS
+  // pclk starts a third of a clk period late, so that its edges never meet clk's.
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    #(CLK_PERIOD / 3);
+    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+  end
+
+  idp_top u_top (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ids_tdata   (ids_tdata),
+    .ids_tvalid  (ids_tvalid),
+    .ids_tready  (ids_tready),
+    .snd0_tdata  (snd0_tdata),
+    .snd0_tkeep  (snd0_tkeep),
+    .snd0_tdest  (snd0_tdest),
+    .snd0_tlast  (snd0_tlast),
+    .snd0_tvalid (snd0_tvalid),
+    .snd0_tready (snd0_tready),
+    .snd1_tdata  (snd1_tdata),
+    .snd1_tkeep  (snd1_tkeep),
+    .snd1_tdest  (snd1_tdest),
+    .snd1_tlast  (snd1_tlast),
+    .snd1_tvalid (snd1_tvalid),
+    .snd1_tready (snd1_tready),
+    .snd2_tdata  (snd2_tdata),
+    .snd2_tkeep  (snd2_tkeep),
+    .snd2_tdest  (snd2_tdest),
+    .snd2_tlast  (snd2_tlast),
+    .snd2_tvalid (snd2_tvalid),
+    .snd2_tready (snd2_tready),
+    .snd3_tdata  (snd3_tdata),
+    .snd3_tkeep  (snd3_tkeep),
+    .snd3_tdest  (snd3_tdest),
+    .snd3_tlast  (snd3_tlast),
+    .snd3_tvalid (snd3_tvalid),
+    .snd3_tready (snd3_tready),
+    .inv_tdata   (inv_tdata),
+    .inv_tkeep   (inv_tkeep),
+    .inv_tlast   (inv_tlast),
+    .inv_tvalid  (inv_tvalid),
+    .inv_tready  (inv_tready),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // CONTROL OUTPUTS
+  localparam int CONTROLS = 13;
+  wire [CONTROLS-1:0] controls = {apb_pslverr, apb_pready, inv_tlast, inv_tvalid,
+                                  snd3_tlast, snd2_tlast, snd1_tlast, snd0_tlast,
+                                  snd3_tvalid, snd2_tvalid, snd1_tvalid, snd0_tvalid, ids_tready};
+  string names[CONTROLS] = '{"ids_tready", "snd0_tvalid", "snd1_tvalid", "snd2_tvalid", "snd3_tvalid",
+                             "snd0_tlast", "snd1_tlast", "snd2_tlast", "snd3_tlast", "inv_tvalid",
+                             "inv_tlast", "apb_pready", "apb_pslverr"};
+  int first_unknown[CONTROLS + 40];       // first unknown cycle after the release, or -1
+  logic first_value[CONTROLS + 40];
+
+  string label = "idp_top";
+  int faults = 0;
+  string unknown_bits = "";               // scan_out bits found unknown
+  int unknown_count = 0;
+  int unknown_from = -1;
+
+  task automatic expect_low(input logic value, input string name);
+    if (value !== 1'b0) begin
+      $error("FOUR STATE: %s is %b while the reset is asserted", name, value);
+      faults++;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("label=%s", label));
+
+    // RESET WITH UNKNOWN INPUTS
+    // The resets fall from X, which asynchronous clears see as an edge. Every other
+    // input but the clocks and mode pins stays X for the first half of the reset, which
+    // must clear the design on its own.
+    {rst_n, presetn} = 'x;
+    #(CLK_PERIOD / 4);
+    {rst_n, presetn} = '0;
+    scan_in = 'x;
+    ids_tdata = 'x;
+    ids_tvalid = 1'bx;
+    {snd0_tready, snd1_tready, snd2_tready, snd3_tready, inv_tready} = 'x;
+    {apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata} = 'x;
+    repeat (RESET_CYCLES / 2) @(negedge clk);
+
+    // IDLE INPUTS
+    scan_in = '0;
+    ids_tdata = '0;
+    ids_tvalid = 1'b0;
+    {snd0_tready, snd1_tready, snd2_tready, snd3_tready, inv_tready} = '1;
+    {apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata} = '0;
+    repeat (RESET_CYCLES / 2) @(negedge clk);
+
+    // OUTPUTS IN RESET
+    expect_low(ids_tready, "ids_tready");
+    expect_low(snd0_tvalid, "snd0_tvalid");
+    expect_low(snd1_tvalid, "snd1_tvalid");
+    expect_low(snd2_tvalid, "snd2_tvalid");
+    expect_low(snd3_tvalid, "snd3_tvalid");
+    expect_low(inv_tvalid, "inv_tvalid");
+    expect_low(apb_pready, "apb_pready");
+
+    // RELEASE
+    // Both resets rise a quarter period after a falling edge of clk, away from
+    // either clock's edges.
+    #(CLK_PERIOD / 4);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge clk);
+
+    // KNOWN OUTPUTS
+    foreach (first_unknown[i])
+      first_unknown[i] = -1;
+    for (int cycle = SETTLE_CYCLES; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
+      @(negedge clk);
+      foreach (first_unknown[i]) begin
+        logic value;
+        value = i < CONTROLS ? controls[i] : scan_out[i - CONTROLS];
+        if ($isunknown(value) && first_unknown[i] < 0) begin
+          first_unknown[i] = cycle;
+          first_value[i] = value;
+        end
+      end
+    end
+
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (first_unknown[i] >= 0) begin
+        $error("FOUR STATE: %s is %b from cycle %0d after the reset", names[i], first_value[i],
+               first_unknown[i]);
+        faults++;
+      end
+    end
+    for (int chain = 0; chain < 40; chain++) begin
+      if (first_unknown[CONTROLS + chain] >= 0) begin
+        unknown_bits = {unknown_bits, unknown_count ? " " : "", $sformatf("%0d", chain)};
+        unknown_count++;
+        if (unknown_from < 0 || first_unknown[CONTROLS + chain] < unknown_from)
+          unknown_from = first_unknown[CONTROLS + chain];
+      end
+    end
+    // Outside shift mode each scan_out follows the last flop of its chain, which
+    // carries no meaning there, so it is reported and not judged.
+    if (unknown_count != 0)
+      $display("FOUR STATE: note, scan_out is unknown on %0d of 40 bits from cycle %0d after the reset: %s",
+               unknown_count, unknown_from, unknown_bits);
+
+    if (faults != 0)
+      $display("FOUR STATE: %s FAIL, %0d faults", label, faults);
+    else
+      $display("FOUR STATE: %s pass, %0d control outputs known for %0d cycles after the reset",
+               label, CONTROLS, CHECK_CYCLES);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,125 @@
+include tools/sim.mk
+
+SIM_CHECKS = $(BUILD)/checks
+SIM_WALL := 300
+CHAIN_REPORT := reports/detail_place.chains
+SCAN_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+
+# MODELS
+CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
+RTL_CELL_MODELS = $(sort $(wildcard tb/cells/*.v))
+
+# $(call require,files) stops at the first file that is missing. The final netlists are
+# checked here rather than made prerequisites, so that a check never starts a layout run.
+require = for file in $(1); do [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done
+
+# Fill and tap cells have no function and make up most instances, so they are left out.
+# The kit models the R cells only, and every L cell behaves as its R twin.
+# $(call sim_netlist,final netlist,copy)
+sim_netlist = mkdir -p $(dir $(2)) && \
+  sed -e '/^ \(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9]*_ASAP7_75t_[RL] [^ ]* ();$$/d' \
+    -e 's/^\( [A-Za-z0-9]*_ASAP7_75t_\)L /\1R /' $(1) > $(2)
+
+# $(call level_netlists,folder,level) copies the level's netlist and, under the top, the
+# partition's.
+level_netlists = $(call sim_netlist,$(BUILD)/idp_part/finish.v,$(1)/idp_part.v) \
+  $(if $(filter idp_top,$(2)),&& $(call sim_netlist,$(BUILD)/idp_top/finish.v,$(1)/idp_top.v))
+level_inputs = $(BUILD)/idp_part/finish.v $(if $(filter idp_top,$(2)),$(BUILD)/idp_top/finish.v)
+
+# SCAN SHIFT
+# Every chain of the final netlist shifts a pattern of its own at 10 ns in shift mode.
+# Under the top, chains 8 to 39 are the partitions' own and run through u_part0 to
+# u_part3 in that order.
+SCAN_SHIFT = $(SIM_CHECKS)/scan_shift
+
+scan_shift_inputs = $(call level_inputs,$(1)) $(BUILD)/idp_part/$(CHAIN_REPORT) \
+  $(if $(filter idp_top,$(1)),$(BUILD)/idp_top/$(CHAIN_REPORT)) $(CELL_MODELS) $(MACRO_MODELS)
+
+# $(call scan_shift_expect,folder,level)
+scan_shift_expect = tclsh scripts/scan_shift.tcl expect $(1) $(1)/$(2).v $(BUILD)/$(2)/$(CHAIN_REPORT) \
+  $(if $(filter idp_top,$(2)),$(1)/idp_part.v $(BUILD)/idp_part/$(CHAIN_REPORT) "$(SCAN_PARTITIONS)")
+
+# $(call scan_shift_run,folder,level)
+scan_shift_run = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1)/idp_part.v \
+    $(if $(filter idp_top,$(2)),$(1)/idp_top.v) scripts/scan_shift.sv > $(1)/files.f && \
+  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,scan_shift_$(2),+patterns=$(1)/patterns.txt \
+    +observed=$(1)/observed.txt) > $(1)/sim.log 2>&1 || \
+  { tail -n 20 $(1)/sim.log; echo "$(2): the scan shift simulation failed, log in $(1)/sim.log"; exit 1; }; }
+
+SCAN_SHIFT_LEVELS := idp_part idp_top
+
+scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
+	@echo "$*: scan shift through every chain"
+	@$(call require,$(call scan_shift_inputs,$*))
+	@$(call level_netlists,$(SCAN_SHIFT)/$*,$*)
+	@$(call scan_shift_expect,$(SCAN_SHIFT)/$*,$*)
+	@$(call scan_shift_run,$(SCAN_SHIFT)/$*,$*)
+	@tclsh scripts/scan_shift.tcl check $(SCAN_SHIFT)/$* $*
+
+# FOUR-STATE RESET
+# The top starts from X, both resets are asserted with the clocks running, and every
+# control output must then be 0 or 1. The RTL runs in the same harness.
+FOUR_STATE = $(SIM_CHECKS)/four_state
+FOUR_STATE_RTL = $(idp_top_RTL) $(filter-out $(idp_top_RTL),$(idp_part_RTL)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+
+# $(call four_state_run,folder,label,file list)
+# A run that stops before its verdict shows the end of its log.
+four_state_run = printf '%s\n' $(3) scripts/four_state.sv > $(1)/files.f && \
+  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,four_state_idp_top,+label=$(2)) > $(1)/sim.log 2>&1; \
+    status=$$?; grep -h -o 'FOUR STATE: .*' $(1)/sim.log; \
+    [ $$status -eq 0 ] && grep -q '^FOUR STATE: $(2) pass' $(1)/sim.log && exit 0; \
+    grep -q '^FOUR STATE: $(2) FAIL' $(1)/sim.log || tail -n 20 $(1)/sim.log; \
+    echo "$(2): the four-state run failed (exit $$status), log in $(1)/sim.log"; exit 1; }
+
+four-state: four-state-rtl four-state-idp_top
+
+four-state-rtl:
+	@echo "idp_top RTL: four-state reset"
+	@$(call require,$(FOUR_STATE_RTL))
+	@mkdir -p $(FOUR_STATE)/rtl
+	@$(call four_state_run,$(FOUR_STATE)/rtl,rtl,$(FOUR_STATE_RTL))
+
+four-state-idp_top:
+	@echo "idp_top: four-state reset of the final netlists"
+	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
+	@$(call level_netlists,$(FOUR_STATE)/idp_top,idp_top)
+	@$(call four_state_run,$(FOUR_STATE)/idp_top,idp_top,$(CELL_MODELS) $(MACRO_MODELS) \
+	  $(FOUR_STATE)/idp_top/idp_part.v $(FOUR_STATE)/idp_top/idp_top.v)
+
+# CHECK CASES
+# Each case plants one fault in a copy of a final netlist. Its plant.tcl takes the
+# copy of the named level's own netlist and rewrites it in place.
+SCAN_SHIFT_CASES := scan_shift_skipped_flop scan_shift_crossed_chains
+scan_shift_skipped_flop_LEVEL := idp_part
+scan_shift_crossed_chains_LEVEL := idp_top
+
+$(addprefix case-,$(SCAN_SHIFT_CASES)): case-%:
+	@$(call require,$(call scan_shift_inputs,$($*_LEVEL)))
+	@$(call level_netlists,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL))
+	@tclsh tests/cases/$*/plant.tcl $(SCAN_SHIFT)/cases/$*/$($*_LEVEL).v
+	@$(call scan_shift_expect,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL)) > /dev/null
+	@$(call scan_shift_run,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL))
+	@tests/cases/expect_failure.sh tests/cases/$* $(SCAN_SHIFT)/cases/$*/log \
+	  tclsh scripts/scan_shift.tcl check $(SCAN_SHIFT)/cases/$* $($*_LEVEL)
+
+FOUR_STATE_CASES := four_state_unreset_valid
+
+$(addprefix case-,$(FOUR_STATE_CASES)): case-%:
+	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
+	@$(call level_netlists,$(FOUR_STATE)/cases/$*,idp_top)
+	@tclsh tests/cases/$*/plant.tcl $(FOUR_STATE)/cases/$*/idp_top.v
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE)/cases/$*/idp_part.v \
+	  $(FOUR_STATE)/cases/$*/idp_top.v scripts/four_state.sv > $(FOUR_STATE)/cases/$*/files.f
+	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
+	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
+
+SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES)
+
+sim-cases: $(addprefix case-,$(SIM_CASES))
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) four-state four-state-rtl four-state-idp_top \
+  sim-cases $(addprefix case-,$(SIM_CASES))
