@@ -197,7 +197,7 @@ views-$(1): abstract-$(1) gds-$(1) routed-image-$(1) $(BUILD)/$(1)/$(1).spef
 # SIGN-OFF
 # A whole run takes about twenty minutes and up to 30 GB: run one at a time.
 signoff-$(1): views-$(1) $(BUILD)/$(1)/synth.v
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml --record
 
 .PHONY: timing-$(1) abstract-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1)
 endef
@@ -211,6 +211,39 @@ $(foreach block,$(routed_blocks),$(eval $(call view_rules,$(block))))
 # Each case in tests/cases plants one fault in a copy of a block's database or constraints
 # and must be stopped by the check it names.
 include tests/cases/cases.mk
+
+# OWN SIGN-OFF SCRIPTS
+# Scan shift and four-state simulations of the final netlists, and flat timing across
+# the hierarchy with the clock skew through it.
+include scripts/sim_checks.mk
+include scripts/flat_timing.mk
+
+# SLVT share of each level's final layout.
+SLVT_LIMIT_PCT := 32
+VT_LEVELS := idp_part idp_top
+
+vt-share: $(addprefix vt-share-,$(VT_LEVELS))
+
+$(addprefix vt-share-,$(VT_LEVELS)): vt-share-%:
+	@test -s $(BUILD)/$*/finish.odb || { echo "$*: $(BUILD)/$*/finish.odb is missing"; exit 1; }
+	@$(call logged,$*,vt_share,$(call block_env,$*) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
+	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE=vt_share STAGE_INPUT=$(BUILD)/$*/finish.odb \
+	  STAGE_SCRIPT=scripts/check_vt.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^VT: ' $(BUILD)/$*/logs/vt_share.log | head -1
+
+case-vt_share_slvt: $(BUILD)/idp_part/finish.odb
+	@tests/cases/expect_failure.sh tests/cases/vt_share_slvt $(CASE_BUILD)/vt_share_slvt/log \
+	  env $(call case_env,vt_share_slvt) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE_INPUT=$< \
+	  $(RUN_ROUTER) flow/lib/stage.tcl
+
+# Floorplan targets of the routed partition, as the top's are checked on its routed layout.
+routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
+	@echo "idp_part: floorplan and scan targets of the routed partition"
+	@$(call logged,idp_part,routed_targets,$(call block_env,idp_part) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
+	  STAGE=routed_targets STAGE_INPUT=$< STAGE_SCRIPT=scripts/check_targets.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^TARGETS' $(BUILD)/idp_part/logs/routed_targets.log
+
+.PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
 
 # TOP LEVEL
 # The top's own rules come after the stage chain that they call.
@@ -227,10 +260,10 @@ early-idp_part: $(BUILD)/idp_part/global_place.odb
 	signoff run signoff/idp_part.toml --early $(BUILD)/idp_part/global_place.def
 
 function-idp_part:
-	signoff run signoff/idp_part.toml --only lock,design,bench
+	signoff run signoff/idp_part.toml --only lock,design,bench,coverage,mutants
 
 function-idp_top:
-	signoff run signoff/idp_top.toml --only lock,design,bench
+	signoff run signoff/idp_top.toml --only lock,design,bench,coverage,mutants
 
 CI_STEPS := function-idp_top function-idp_part ci-idp_part equiv-idp_part early-idp_part \
   targets-idp_part cases early-idp_top targets-idp_top top-cases

@@ -95,7 +95,7 @@ views-idp_top: timing-idp_top gds-idp_top routed-image-idp_top routed-targets-id
 # SIGN-OFF
 # A whole run of the top takes about half an hour: run one at a time.
 signoff-idp_top: views-idp_top
-	signoff run signoff/idp_top.toml
+	signoff run signoff/idp_top.toml --record
 
 # CHECK CASES
 # Each plants one fault in a copy of the placed top, or of its grid, and must be
