@@ -1,0 +1,18 @@
+name,figure,value
+idp_part,bench_lone_beat_latency,25
+idp_part,bench_one_owner_cycles,1024
+idp_part,bench_pass_cycles,266
+idp_part,bench_virus_end_ns,2515
+idp_part,bench_virus_start_ns,685
+idp_part,cell_area_um2,4906.26
+idp_part,core_area_um2,15810.3
+idp_part,die_area_um2,16466.5
+idp_part,excepted_endpoints,0
+idp_part,exceptions,4
+idp_part,hold_slack_ns,0.007204
+idp_part,period_ns,1
+idp_part,power_mw,73.9321
+idp_part,setup_slack_ns,0.023255
+idp_part,synth_cells,27153
+idp_part,timed_endpoints,22974
+idp_part,wire_length_um,249960
