@@ -441,11 +441,19 @@ module idp_dest_engine
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) batch_valid |-> !record_valid[alloc_ptr]);
-  assert property (@(posedge clk) disable iff (reset)
+  // The checks are armed by the first reset, so that a random power-up state
+  // ahead of it is not judged. The flag drives nothing and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) batch_valid |-> !record_valid[alloc_ptr]);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     tlast_sent |-> record_valid[done_ptr] && record_closed[done_ptr] && !record_zero[done_ptr]);
-  assert property (@(posedge clk) disable iff (reset) buffer_used <= 8'(BUFFER_ENTRIES));
-  assert property (@(posedge clk) disable iff (reset) buffer_used[6:0] == write_ptr - read_ptr);
-  assert property (@(posedge clk) disable iff (reset) beat_grant |-> beat_ready);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) buffer_used <= 8'(BUFFER_ENTRIES));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) buffer_used[6:0] == write_ptr - read_ptr);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) beat_grant |-> beat_ready);
 
 endmodule

@@ -118,10 +118,18 @@ module idp_dest_queue
   assign head_lane = head[1:0];
 
   // CHECKS
+  // The checks are armed by the first reset, so that a random power-up state
+  // ahead of it is not judged. The flag drives nothing and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // The top holds a credit for every lane it sends, so the queue never overflows.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     count + COUNT_WIDTH'(write_count) - COUNT_WIDTH'(pop) <= DEPTH);
-  assert property (@(posedge clk) disable iff (reset) pop |-> not_empty);
-  assert property (@(posedge clk) disable iff (reset) $onehot(write_select) && $onehot(read_select));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) pop |-> not_empty);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) $onehot(write_select) && $onehot(read_select));
 
 endmodule

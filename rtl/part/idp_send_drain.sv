@@ -213,7 +213,15 @@ module idp_send_drain
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) hold_push |-> hold_count < 2'd2 || out_load);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(beat_grant));
+  // The checks are armed by the first reset, so that a random power-up state
+  // ahead of it is not judged. The flag drives nothing and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) hold_push |-> hold_count < 2'd2 || out_load);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) $onehot0(beat_grant));
 
 endmodule

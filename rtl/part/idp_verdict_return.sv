@@ -179,7 +179,15 @@ module idp_verdict_return
     assign vd_result[PRESULT_BITS*lane +: PRESULT_BITS] = out_entry[PRESULT_BITS-1:0];
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (reset) hold_count <= 2'd2);
+    // The checks are armed by the first reset, so that a random power-up state
+    // ahead of it is not judged. The flag drives nothing and synthesis drops it.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk)
+      if (reset)
+        checks_armed <= 1'b1;
+
+    assert property (@(posedge clk) disable iff (reset || !checks_armed) hold_count <= 2'd2);
   end
 
 endmodule
