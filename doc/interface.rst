@@ -172,7 +172,7 @@ port          dir   width  description
 ============  ====  =====  =========================================
 apb_paddr     in    12     byte address; bits [1:0] are ignored
 apb_psel      in    1
-apb_penable   in    1
+apb_penable   in    1      not read; the bridge starts on ``psel``
 apb_pwrite    in    1
 apb_pwdata    in    32
 apb_prdata    out   32

@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte offset is ignored; the bridge starts its request in the setup phase on psel, and since every access takes at least four pclk cycles, pready is never high before the access phase"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -35,6 +35,13 @@ set core_width [expr {max(sqrt($core_area * $aspect_ratio), $slices * $least_sli
 set slice_width [expr {ceil($core_width / $slices / $slice_pitch) * $slice_pitch}]
 set core_width [expr {$slices * $slice_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  set slice_width [expr {$core_width / $slices}]
+  if {$slice_width < $least_slice} {
+    error [format "OUTLINE: the frozen core leaves slices of %.3f um, under %.3f um" $slice_width $least_slice]
+  }
+}
 set logic_column [expr {$slice_width - $table_width - $send_width - 2 * $macro_halo}]
 puts [format "OUTLINE: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%, logic columns %.2f um" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $logic_column]

@@ -1,6 +1,9 @@
 # OUTLINE
 set target_utilization 0.52
 set aspect_ratio 2.0
+# The core was fixed at RTL freeze, from 4,274 um2 of cells with scan and 3,933 um2 of
+# macros at the target utilization. Later netlists keep it.
+set frozen_core {177.984 88.830}
 set macro_halo 1.08
 # Rows narrower than 14 um beside a macro get no taps, so every logic column is kept wider.
 set min_logic_column 14.0

@@ -71,6 +71,17 @@ set part0_y [snap_down [expr {$part1_y + $part_height + $channel_limit}] $row_he
 set die_width [snap_up [expr {$notch_x + $part_width}] $site_width]
 set die_height [snap_up [expr {$part0_y + $part_height}] $row_height]
 
+# The outline was fixed at RTL freeze. A netlist or partition that would move it stops
+# the floorplan, so that the change is made on purpose.
+if {[info exists frozen_outline]} {
+  set derived [list $die_width $die_height $notch_x $notch_y]
+  foreach value $derived frozen $frozen_outline {
+    if {abs($value - $frozen) > 1e-6} {
+      error "OUTLINE: the floorplan gives die, notch [format {%.3f %.3f %.3f %.3f} {*}$derived] against the frozen $frozen_outline"
+    }
+  }
+}
+
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

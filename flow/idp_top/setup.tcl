@@ -28,6 +28,11 @@ set tap_distance 25.0
 # and leaves room for the wires that converge on the spines.
 set placement_density 0.4
 
+# OUTLINE
+# Die width and height and the notch's lower left corner in um, fixed at RTL freeze from
+# the frozen partition, the 11.88 um channels and the top's own area.
+set frozen_outline {368.928 403.920 190.080 207.900}
+
 # PINS
 # The router takes the notch for an obstruction and marks any shape that
 # touches it, so pins on the notch's edges end this far inside the die.
@@ -95,6 +100,9 @@ set routing_adjustment 0.2
 set top_signal_layer M7
 set top_layer_adjustment 0.05
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# PORTS
+set port_buffer BUFx4_ASAP7_75t_R
 
 # QUERIES
 # The die is an L: the lower left corner of the notch is the polygon's one

@@ -27,8 +27,9 @@ top_env = $(call block_env,idp_top) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)"
 # TARGETS
 place-idp_top: detail_place-idp_top
 
-# Sign-off's early run holds the constraints to the limits on the synthesized netlist.
-early-idp_top: $(BUILD)/idp_top/synth.v
+# Sign-off's early run holds the constraints to the limits on the synthesized netlist, at
+# every corner of the partition's views.
+early-idp_top: $(BUILD)/idp_top/synth.v $(BUILD)/idp_part/abstract/idp_part_tt.lib
 	signoff run signoff/idp_top.toml --early $<
 
 # The bump list for sign-off comes from the grid that the flow built.

@@ -201,7 +201,7 @@ proc next_scan_links {net scan_out} {
         lappend found [list flop $inst $inversions]
       } elseif {[string match BUF* $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] $inversions]
-      } elseif {[string match INV* $master]} {
+      } elseif {[regexp {^(CK)?INV} $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
       }
     }
@@ -211,7 +211,8 @@ proc next_scan_links {net scan_out} {
 
 # Traces every chain from its scan input to its scan output. Each result holds the chain's
 # flops, its inversion parity (1 when scan_out shows the complement of what entered) and any
-# break. A scan flop inverts from SI to QN.
+# break. A scan flop inverts from SI to QN. Timing-driven placement may buffer a chain link
+# with a clock inverter (CKINVDC), which counts as an inverter.
 proc trace_scan_chains {chains scan_in scan_out} {
   set block [ord::get_db_block]
   set traces {}

@@ -67,5 +67,9 @@ for cell in merged.each_cell():
 if faults:
     print("stream: %d faults, no GDS written" % faults)
     sys.exit(1)
-merged.write(gds_file)
+# No time stamps, so that the same layout always gives the same file: sign-off of the top
+# matches each hardened block's GDS with the block's own run.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(gds_file, options)
 print("stream: wrote %s with %d cells" % (gds_file, merged.cells()))
