@@ -8,7 +8,8 @@ foreach bterm [$block getBTerms] {
   if {[string match scan_* [$bterm getName]]} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set name [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_$name -net_name ${name}_buffered
   puts "PLACEMENT: input [$bterm getName] buffered"
