@@ -245,6 +245,32 @@ routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
 
 .PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
 
+# Static IR at each partition instance, from the voltages of both levels' sign-off runs.
+IR_SCALE := 1.25
+IR_LIMIT_PCT := 3
+IR_INSTANCES := u_part0 u_part1 u_part2 u_part3
+
+ir-sum:
+	@tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(BUILD)/signoff/idp_part/ir "$(IR_INSTANCES)" \
+	  $(IR_SCALE) $(IR_LIMIT_PCT)
+
+case-ir_sum_drop:
+	@tclsh tests/cases/ir_sum_drop/plant.tcl $(BUILD)/signoff/idp_part/ir $(CASE_BUILD)/ir_sum_drop/partition
+	@tests/cases/expect_failure.sh tests/cases/ir_sum_drop $(CASE_BUILD)/ir_sum_drop/log \
+	  tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(CASE_BUILD)/ir_sum_drop/partition "$(IR_INSTANCES)" \
+	  $(IR_SCALE) $(IR_LIMIT_PCT)
+
+# SIGN-OFF OF EVERY LEVEL
+# The partition is rebuilt and signed off first, then the top on its views, then the own
+# scripts on the final layouts and sign-off results, and the cases that each must reject.
+OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop
+
+signoff:
+	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
+
+.PHONY: ir-sum case-ir_sum_drop signoff
+
 # TOP LEVEL
 # The top's own rules come after the stage chain that they call.
 include flow/idp_top/top.mk
