@@ -91,7 +91,9 @@ Findings
      - serious
      - A feed channel of at most 12 um runs under ``u_part3``, and the shared
        bus rises from it over ``u_part3`` on M7.
-     - top global route (later), floorplan check
+     - top global and detailed route with no overflow in the spines or the
+       feed channel (``runs/idp_top_southeast_feed.rst``), floorplan check of
+       the routed top
    * - R11
      - A queue taking one write a cycle gives about 345 cycles a pass.
      - minor
@@ -102,7 +104,8 @@ Findings
      - Scan shift on ``pclk`` contradicted shifting on the core tree.
      - minor
      - In test mode a clock mux gives the ``pclk`` domain ``clk``.
-     - scan shift simulation (later)
+     - ``apb_reset`` (APB clocked from ``clk`` in test mode with ``pclk``
+       stopped), scan shift simulation through every chain (``make scan-shift``)
    * - R13
      - The partition had no hash for the table index and tag.
      - minor
@@ -113,7 +116,8 @@ Findings
      - minor
      - The partitions stand about 11 um clear of the notch's west edge and the
        pins spread along it.
-     - floorplan check, top global route (later)
+     - floorplan check of the placed and routed top (pin sides, clearance of
+       the notch), top detailed route
    * - R15
      - The partition estimate is near 54% with scan, not 52%.
      - minor
@@ -147,7 +151,8 @@ Findings
      - serious
      - Each partition instance is loaded with its own run's power at the top,
        macros included (the sign-off default for a hardened block).
-     - top IR run (later)
+     - top sign-off's IR run, and the sum of both levels' drops at each
+       partition instance (``make ir-sum``)
    * - C5
      - The compare used a table output held across a stall, which the macro
        does not promise.
@@ -162,4 +167,5 @@ Findings
      - serious
      - The partition has its own budgets: 700 ps outside on ``snd_*``, 600 ps
        on the other ports, with every output from a flip-flop.
-     - partition sign-off configuration, flat timing (later)
+     - partition sign-off configuration, flat timing across the hierarchy
+       (``make flat-timing``)

@@ -115,6 +115,11 @@ cycle  stage                                         level
 12     bank write                                    top
 =====  ============================================  =========
 
+The RTL takes 13 cycles, one more than the table. An assertion in the top
+times every beat that the scatter reads while the collector is idle, and holds
+it to 18 cycles in every bench run. With its bound set to 12 it fails in the
+latency run, and with 13 it passes.
+
 Cycles 3 to 4 and 8 to 9 are whole cycles of wire between the levels. The bus
 of about 300 bits must reach the far arm around the corner of the L in one
 cycle, so it cannot be pipelined away. We keep one launch register for each
@@ -188,6 +193,12 @@ clock      source       period                                use
   power-virus run.
 * Synchronizers are ``idp_sync``, two stages. Every crossing and asynchronous
   input is bounded at 2 ns.
+* Clock skew is the spread of the arrival of ``clk`` over every register and
+  macro clock pin, at each corner's delays. The limits are 80 ps within a
+  partition and 100 ps over the top's registers, its macros and the four
+  partitions' registers together. The 5% derates are charged in every setup
+  and hold check, so the skew is taken without them, and the flat timing
+  script prints the derated spread beside it.
 
 Port budgets
 ------------
@@ -255,7 +266,21 @@ spine. Partitions are never turned by 90 degrees.
 
 Outlines are fixed at RTL freeze from the synthesized area with scan. The
 first estimate was about 164 by 82 um for a partition at 52% and about 350 by
-380 um for the bounding box.
+380 um for the bounding box. The fixed outlines are:
+
+=========  ==============================  ==========================================  ============
+level      die                             core                                        area, um2
+=========  ==============================  ==========================================  ============
+idp_part   178.848 x 92.070 um             177.984 x 88.830 um from (0.432, 2.160)     16,466.5
+idp_top    L in 368.928 x 403.920 um       the die, notch from (190.080, 207.900)      113,959
+=========  ==============================  ==========================================  ============
+
+The partition's core holds 4,274 um2 of cells with scan and 3,933 um2 of
+macros from its synthesis, 51.9%. Placement, the clock tree and repair bring
+the cells to 4,906 um2, 56.3% of the core in the final layout. The top's L is
+set by the partitions, the 11.88 um channels and the notch clearance; its own
+cells and macros need less than the southwest quadrant gives them. The top's
+bounding box is 149,017 um2, of which the notch takes 35,058.
 
 Power
 -----
@@ -277,6 +302,45 @@ Power
 Sizes
 -----
 
-The plan is about 26,000 cells a partition with eight macros and 17,000 cells
+The plan was about 26,000 cells a partition with eight macros and 17,000 cells
 of the top's own with six, 122,000 in all. ``QUEUE_DEPTH`` moves the
-partition's size most.
+partition's size most. We counted cells at the first synthesis of the
+partition, with the flow's synthesis settings:
+
+============  ======  =========
+QUEUE_DEPTH   cells   registers
+============  ======  =========
+7             24,603  5,003
+8             26,480  5,283
+9             26,951  5,563
+10            28,436  5,843
+============  ======  =========
+
+A depth of 8 is nearest 26,000, and it keeps one ID a cycle through the
+6-cycle credit loop, so ``QUEUE_DEPTH`` is 8. The partition has about 8% more
+registers than the 4,900 estimated: a queue entry holds 68 bits (the hash
+without its destination bits, the sequence number and the lane), and the
+bitmaps alone are 1,024 flip-flops. The send buffer holds the hash too, and
+the drain turns it back into the ID, so the queue needs no copy of the ID.
+
+At RTL freeze the partition synthesizes to 27,153 cells with 5,283 registers
+at a depth of 8, more than at its first synthesis, because the second review's
+fixes keep TDEST and the last entry for two batches in every engine and
+register the send stream at the ports.
+
+The top's own logic came out at about 21,000 cells with 5,200 registers
+against the 17,000 planned (20,979 cells and 5,202 registers at RTL freeze). The estimate left out registers that the plan
+fixes elsewhere: the 256-bit ID capture at the port, the held staging word,
+two launch registers of about 300 bits (one an arm), the return capture of 16
+verdict slots, a window of 16 beats of four 16-bit results with their
+bookkeeping, and the inverse stream's output and skid registers of 289 bits
+each. We take 21,000 as the corrected estimate for the top. Nothing was added
+to reach a size, and no function was cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixes the outlines above. Both levels
+then passed every bench run on RTL, and the partition passed a whole sign-off
+run. Later RTL changes need a reason from a report, a review or a failing test,
+named in the commit.
