@@ -1,19 +1,5 @@
 # PORT BUFFERS
-# The port buffering passes over a few inputs, inv_tready among them, whose nets then
-# meet logic straight from the pin. Each stream or APB input left so gets a buffer here.
 buffer_ports
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![string match {[ais]*_*} [$bterm getName]]} continue
-  if {[string match scan_* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {![llength $loads]} continue
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set name [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_$name -net_name ${name}_buffered
-  puts "PLACEMENT: input [$bterm getName] buffered"
-}
 
 # SOUTHEAST SPINE
 # Nothing turns over a partition, where M7 is the only signal layer. The send
@@ -98,6 +84,11 @@ foreach inst $held {
 # The tree builder keeps its buffers out of a region, so the spine is freed
 # once the buffers have their places.
 odb::dbRegion_destroy $spine
+
+# BARE INPUTS
+# Timing-driven placement can take an input's buffer out again, so the inputs are
+# checked once it is done.
+buffer_bare_inputs $port_buffer
 
 # CHECKS
 check_constraints

@@ -8,6 +8,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
+buffer_bare_inputs $port_buffer
 detailed_placement
 check_placement -verbose
 check_supply 1

@@ -102,7 +102,25 @@ set top_layer_adjustment 0.05
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # PORTS
+# The port buffering passes over a few inputs, and timing-driven placement and repair
+# can take a buffer out again, so that logic meets the pin. Each stream or APB input
+# left so gets a buffer of its own.
 set port_buffer BUFx4_ASAP7_75t_R
+
+proc buffer_bare_inputs {buffer} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match {[ais]*_*} [$bterm getName]]} continue
+    if {[string match scan_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name input_$name -net_name ${name}_buffered
+    puts "PLACEMENT: input [$bterm getName] buffered"
+  }
+}
 
 # QUERIES
 # The die is an L: the lower left corner of the notch is the polygon's one
