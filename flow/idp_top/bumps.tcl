@@ -15,8 +15,8 @@ set straps [m9_straps]
 
 # BUMPS
 # A bump is kept when its whole pad lies on the L. Its source points sit on
-# the centre line of every M9 strap of its net under the pad, in three rows
-# across the pad.
+# the centre line of every M9 strap of its net under the pad, in five rows
+# 3 um apart across the pad, since the pad meets each strap along its width.
 set half_pad [expr {$bump_pad / 2.0}]
 set sources [dict create VDD {} VSS {}]
 set bump_count [dict create VDD 0 VSS 0]
@@ -30,7 +30,7 @@ for {set column 0} {$bump_offset + $column * $bump_pitch + $half_pad <= $die_wid
     set strap [expr {$first + ceil(($x - $half_pad - $first) / $m9_pitch) * $m9_pitch}]
     set points 0
     for {} {$strap <= $x + $half_pad} {set strap [expr {$strap + $m9_pitch}]} {
-      foreach dy [list [expr {-$half_pad / 2.0}] 0.0 [expr {$half_pad / 2.0}]] {
+      foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
         set point_y [expr {$y + $dy}]
         if {![on_strap $straps $net $strap $point_y]} {
           error [format "bump at (%.1f, %.1f): point (%.3f, %.3f) is not on an M9 strap of %s" $x $y $strap $point_y $net]

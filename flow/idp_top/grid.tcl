@@ -29,9 +29,15 @@ define_pdn_grid -name partition -macro -cells "^$partition_master\$" -voltage_do
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# Supply pins are M4 bars across each macro, joined to the M5 straps above.
-define_pdn_grid -name sram -macro -cells "^($staging_master|$bank_master)\$" -voltage_domains CORE
+# Supply pins are M4 bars across each macro. Each macro gets M5 straps of its own at
+# half the core's pitch, which stop the core's M5 straps at its halo, so that every bar
+# meets a strap of each net within 1.4 um of the macro's centre line, where the drop
+# analysis feeds in the macro's current.
+define_pdn_grid -name sram -macro -cells "^($staging_master|$bank_master)\$" \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
