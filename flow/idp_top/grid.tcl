@@ -29,15 +29,20 @@ define_pdn_grid -name partition -macro -cells "^$partition_master\$" -voltage_do
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# Supply pins are M4 bars across each macro. Each macro gets M5 straps of its own at
-# half the core's pitch, which stop the core's M5 straps at its halo, so that every bar
-# meets a strap of each net within 1.4 um of the macro's centre line, where the drop
-# analysis feeds in the macro's current.
+# Supply pins are M4 bars across each macro. Each macro gets M5 and M6 straps of its
+# own at half the core's pitch, which stop the core's straps at its halo, so that every
+# bar meets an M5 strap of each net within 1.4 um of the macro's centre line, where the
+# drop analysis feeds in the macro's current, and no M5 strap carries it more than
+# 2.7 um to M6.
+# The grid's halo is half a row short of the rows' keep-out, so that the core's straps
+# still reach the rail at the keep-out's edge.
 define_pdn_grid -name sram -macro -cells "^($staging_master|$bank_master)\$" \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  -halo [list $macro_halo_x [expr {$macro_halo_y / 2}] $macro_halo_x [expr {$macro_halo_y / 2}]] -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
