@@ -150,7 +150,9 @@ Findings
      - The top's IR run had no load for the partitions' current.
      - serious
      - Each partition instance is loaded with its own run's power at the top,
-       macros included (the sign-off default for a hardened block).
+       macros included (the sign-off default for a hardened block), and its
+       abstract gives the supply straps as 5.4 um segments, so that the load
+       enters along every strap rather than at the partition's centre line.
      - top sign-off's IR run, and the sum of both levels' drops at each
        partition instance (``make ir-sum``)
    * - C5

@@ -297,7 +297,13 @@ Power
   in current, so we check at virus power against 3% / 1.25 = 2.4%. The drops
   of the two levels add, so the partition gets 0.8% and the top 1.6%.
 * At the top, each partition instance is loaded with its own run's power,
-  cells and macros together (about 24 mW of macros a partition).
+  cells and macros together (about 24 mW of macros a partition). The drop
+  analysis feeds a block's current into the middle of each supply pin
+  rectangle, so the partition's abstract gives its M6 straps as segments of at
+  most 5.4 um, and the current enters the top's grid along every strap.
+* Each SRAM and register file at the top has M5 and M6 straps of its own at
+  2.7 um, since the analysis feeds a macro's current into the middle of its M4
+  bars.
 
 Sizes
 -----

@@ -5,12 +5,19 @@ One row per run that decided something. Setup is at the slow corner and hold at 
 one, in ps. Area is the placed cells' area without fill, taps or macros. The clock tree row is
 timed on placement estimates before any repair.
 
-=============================================  =================  =======  ======  ======  ========  =====  ==========
-record                                         stage reached      WNS      TNS     hold    overflow  DRC    area, um2
-=============================================  =================  =======  ======  ======  ========  =====  ==========
-``idp_part_macro_clock_pins.rst`` (re-hung)    clock tree         -112.4   -6849   -92.1
-``idp_part_first_route.rst``                   finish, extracted  +31.6    0       +5.9    0         0      4,903
-``idp_part_gated_clock_buffer.rst`` (before)   finish, extracted  +13.3    0       +6.5    0         0      4,893
-``idp_part_gated_clock_buffer.rst`` (after)    finish, extracted  +27.3    0       +6.0    0         0      4,894
-``idp_part_signoff_1.rst``                     sign-off           +29.8    0       +6.6    0         0      4,894
-=============================================  =================  =======  ======  ======  ========  =====  ==========
+============================================  ==================  ======  =====  =====  ========  ===  =========
+record                                        stage reached       WNS     TNS    hold   overflow  DRC  area, um2
+============================================  ==================  ======  =====  =====  ========  ===  =========
+``idp_part_macro_clock_pins.rst`` (re-hung)   clock tree          -112.4  -6849  -92.1
+``idp_part_first_route.rst``                  finish, extracted   +31.6   0      +5.9   0         0    4,903
+``idp_part_gated_clock_buffer.rst`` (before)  finish, extracted   +13.3   0      +6.5   0         0    4,893
+``idp_part_gated_clock_buffer.rst`` (after)   finish, extracted   +27.3   0      +6.0   0         0    4,894
+``idp_part_signoff_1.rst``                    sign-off            +29.8   0      +6.6   0         0    4,894
+``idp_part_verdict_return.rst`` (first fix)   detailed placement  -32.3   -951
+``idp_part_verdict_return.rst`` (final fix)   detailed placement  +42.0   0
+``idp_part_signoff_2.rst``                    sign-off            +23.3   0      +7.2   0         0    4,906
+``idp_top_southeast_feed.rst``                finish, extracted   +33.0   0      +10.3  3 edges   0    4,640
+``idp_top_signoff_1.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
+``idp_top_signoff_2.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
+``idp_top_signoff_3.rst``                     sign-off            +43.1   0      +8.5   0         0    4,689
+============================================  ==================  ======  =====  =====  ========  ===  =========

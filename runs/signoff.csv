@@ -16,3 +16,21 @@ idp_part,setup_slack_ns,0.023255
 idp_part,synth_cells,27153
 idp_part,timed_endpoints,22974
 idp_part,wire_length_um,249960
+idp_top,bench_lone_beat_latency,25
+idp_top,bench_one_owner_cycles,1024
+idp_top,bench_pass_cycles,266
+idp_top,bench_virus_end_ns,2515
+idp_top,bench_virus_start_ns,685
+idp_top,cell_area_um2,4689.19
+idp_top,core_area_um2,149017
+idp_top,die_area_um2,149017
+idp_top,excepted_endpoints,2460
+idp_top,exceptions,14
+idp_top,hold_slack_ns,0.008518
+idp_top,max_delays_ns,2
+idp_top,period_ns,1
+idp_top,power_mw,369.096
+idp_top,setup_slack_ns,0.043093
+idp_top,synth_cells,20979
+idp_top,timed_endpoints,27614
+idp_top,wire_length_um,589917

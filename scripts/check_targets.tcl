@@ -1,5 +1,5 @@
 # TARGETS
-# Utilization counts cells, taps and macros over the core, and its margin covers the taps
+# Utilization counts cells, taps and macros over the core, fill left out, and its margin covers the taps
 # and the buffers that placement adds. Chains may differ in length by two flops, because
 # a synchronizer's two stages stay together.
 set targets {
@@ -64,6 +64,7 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [master_area [$inst getMaster]]}]
 }
 set utilization [expr {$used / $core_area}]
