@@ -1,0 +1,106 @@
+# Bormio-IDP
+
+Bormio-IDP is the sharded ID partition and deduplication unit of a
+recommendation training accelerator, built in ASAP7 for 1.0 GHz at SS. Before
+every lookup step it hashes a batch of up to 1,024 sparse 64-bit IDs to their
+owner chips, removes duplicates per owner, streams each owner's unique IDs to
+the NIC and returns an inverse index for every input ID in input order. It is a
+top level (`idp_top`, an L-shaped die around the NIC's notch) with four copies
+of one hardened partition (`idp_part`, `u_part0` to `u_part3`), 38 SRAMs and
+register files in all.
+
+![Routed top level](doc/images/idp_top_routed.png)
+
+## Status
+
+Both levels give SIGNOFF PASS in a whole run of the `signoff` command: the
+partition in `runs/idp_part_signoff_2.rst` and the top, on the partition's
+views, in `runs/idp_top_signoff_3.rst`. The figures below come from those runs
+and the own scripts on the same layouts, at commit eb9dc4d. The RTL is frozen
+(`doc/plan.rst`, RTL freeze). The design is not signed off as a whole while the
+partition's utilization stays over its target, which stands in
+`signoff/pending`. Figures that rest on the SRAMs' typical-only views (macro
+timing and power, and so IR) are estimates.
+
+| target | limit | measured |
+|---|---|---|
+| clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +23.3 ps partition, +43.1 ps top |
+| hold at FF, 10 ps uncertainty | met | +7.2 ps partition, +8.5 ps top |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +35.5 ps, hold +8.7 ps (`make flat-timing`) |
+| clock skew within a partition | 80 ps | 50.6 ps at SS (93.0 ps with derates) |
+| clock skew through the hierarchy | 100 ps | 58.0 ps at SS (100.4 ps with derates) |
+| uniform batch interval, `pass_cycles` | 300 cycles | 266 |
+| one-owner batch interval, `one_owner_cycles` | 1,040 cycles | 1,024 |
+| staging read to inverse bank write | 18 cycles | 13 (top's assertion) |
+| SLVT share | 32% | 0% at both levels |
+| partition utilization | 52% | 51.9% synthesized, 54.0% placed, 56.3% routed (open) |
+| channels between partitions | 12 um | 11.88 um |
+| static IR, top, at virus power | 1.6% | 1.40% VDD, 1.45% VSS (369 mW) |
+| static IR, partition, at virus power | 0.8% | 0.38% VDD, 0.41% VSS (73.9 mW) |
+| IR at each partition instance, both levels, 1.25 x virus | 3% | 1.17% VDD, 1.13% VSS (`make ir-sum`) |
+| IR at the top alone, 1.25 x virus | 3% | 1.73% VDD, 1.81% VSS |
+| cells | about 122,000 | 129,481 over both levels (27,128 a partition, 20,969 top) |
+| macros | 38 | 38 |
+| DRC, LVS, routing | clean | 0 violations at both levels |
+| coverage (lines, branches) | 90% | 99.0%, 98.2% top; 99.0%, 98.4% partition |
+| scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) |
+
+Open and known weak points:
+
+- Partition utilization, above.
+- Three mutants survive the bench (`runs/idp_mutants_1.rst`): the top BIST's
+  register-file fail detection, the APB reset's release cycle and the send
+  drain's arbitration order, which the specification leaves free.
+- Skew is judged at each corner's delays without the 5% derates, which every
+  setup and hold check already charges (`doc/plan.rst`, clocks).
+- The kit has no LVS deck and no antenna rules; the DRC deck runs on a sample
+  of windows.
+- `scan_out` follows the last flop of each chain outside shift mode and may be
+  unknown there (`doc/interface.rst`).
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the function checks of both levels (bench, coverage, mutants), the
+partition's flow through global placement with its constraint and supply
+checks, the equivalence of that netlist with the RTL, the early sign-off run
+of both levels, the floorplan and scan target checks, and the planted cases
+that each of these checks must reject. It ends with one line that counts the
+steps passed and failed.
+
+| target | result |
+|---|---|
+| `make place-idp_part`, `make place-idp_top` | a level to detailed placement |
+| `make views-idp_part` | routed partition, its abstract (LEF), timing models (SS, TT, FF), GDS, SPEF, picture |
+| `make views-idp_top` | routed top on the partition's views, timing of both modes, merged GDS, picture |
+| `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
+| `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
+
+The build goes to `build/`, which may be a link to a cache folder. Stages are
+redone when the content of their inputs changes.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off, and the
+synthesis, router, simulator and equivalence tools named with their versions in
+`tools/README.rst`, with Verilator, OpenROAD (pictures), KLayout (GDS) and
+tclsh. Everything that names those four tools lives in `tools/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, shared cells, macro models |
+| `model/`, `tb/` | reference model and the self-checking top-level testbench |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Tcl flow library and each level's stage scripts |
+| `tools/` | command lines, synthesis script and hooks of the four tools |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `scripts/` | own sign-off scripts and target checks |
+| `tests/cases/` | bad inputs that the own checks must reject |
+| `doc/` | plan, interface, design review, pictures |
+| `runs/` | run table, records, recorded sign-off figures |
