@@ -123,7 +123,7 @@ image-$(1): $(BUILD)/$(1)/placed.png
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	@echo "$(1): picture of the placed block"
 	@$$(call logged,$(1),image,$$(call block_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
-	  IMAGE_FILE=$$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
+	  IMAGE_FILE=$$@ IMAGE_WIDTH=600 IMAGE_DENSITY=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl)
 
 .PHONY: place-$(1) ci-$(1) equiv-$(1) targets-$(1) image-$(1)
 endef

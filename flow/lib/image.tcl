@@ -10,4 +10,9 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
+# A placed block's cells are too small to draw at this scale, so its picture shows the
+# placement density map instead.
+if {[info exists ::env(IMAGE_DENSITY)]} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
