@@ -1,4 +1,4 @@
-# One partition cell reads 40 mV below the supply on VDD.
+# One partition cell reads 0.65 V on VDD, 50 mV below the supply.
 lassign $argv from to
 file mkdir $to
 foreach file [glob [file join $from *.voltage.csv]] {
@@ -9,7 +9,7 @@ set channel [open $file]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 lassign [split [lindex $lines 1] ,] instance terminal layer x y volts
-lset lines 1 [join [list $instance $terminal $layer $x $y [format %.6f [expr {$volts - 0.040}]]] ,]
+lset lines 1 [join [list $instance $terminal $layer $x $y 0.650000] ,]
 set channel [open $file w]
 puts $channel [join $lines \n]
 close $channel
