@@ -18,7 +18,14 @@ top L, die and notch        368.928 x 403.920,     not built              382.75
 top detailed route          0 violations           not built              55 violations
 ==========================  =====================  =====================  =====================
 
-The partition itself routed clean and met timing at both sizes. The top, with its L
+A third trial (core 184.896 x 93.150 um, 51.8% routed, setup +17.3 ps, hold +10.2 ps)
+moved ``u_part2`` so that its mirrored M6 pins fall where the frozen layout had them
+against the top's M6 tracks (``u_part2``'s offset plus height at 0.028 um modulo the
+0.064 um pitch, as in the frozen layout). The violations at ``u_part2`` and the notch's
+edge went, and 55 others appeared along ``u_part0``'s port edge at y = 324.8 um, where a
+top M6 track now runs 6 nm below the partition's obstruction.
+
+The partition itself routed clean and met timing at every size. The top, with its L
 grown by the larger partitions, left 55 router violations (30 metal spacing, 15 shorts,
 7 V6 cut spacing): most lie in the southeast spine at y = 110 to 120 um, between
 ``u_part3`` and ``u_part2``, and the rest on the ``snd2`` pins along the notch's south
@@ -27,5 +34,6 @@ edge at y = 215.2 um. The spine and the notch edge were tuned for the frozen geo
 and sign both levels off again, so the trial was stopped and nothing of it was
 committed but this record.
 
-The item stays in ``signoff/pending``. The next step is the 184.896 x 92.610 um core with
-the top's southeast spine and notch pins worked over for the new L.
+The item stays in ``signoff/pending``. The next step is to place the partitions of the grown L on
+positions that keep every port edge clear of the top's M6 tracks, which the floorplan
+now snaps to rows alone.
