@@ -47,7 +47,9 @@ timing and power, and so IR) are estimates.
 
 Open and known weak points:
 
-- Partition utilization, above.
+- Partition utilization, above. Larger partition cores routed at 52.2% and
+  51.8%, but the top's grown L then left 55 router violations at a partition's
+  port edge (`runs/idp_part_outline_2.rst`), so the frozen outline stays.
 - Three mutants survive the bench (`runs/idp_mutants_1.rst`): the top BIST's
   register-file fail detection, the APB reset's release cycle and the send
   drain's arbitration order, which the specification leaves free.
