@@ -1,9 +1,11 @@
 # OUTLINE
 set target_utilization 0.52
 set aspect_ratio 2.0
-# The core was fixed at RTL freeze, from 4,274 um2 of cells with scan and 3,933 um2 of
-# macros at the target utilization. Later netlists keep it.
-set frozen_core {177.984 88.830}
+# The core holds the routed layout's 8,900 um2 of cells and macros at the target
+# utilization. Its width is whole 1.728 um steps of the top's grid, and its 328 rows
+# give a die 91.8 um high, which puts both long edges clear of the top's M4 and M6
+# tracks and brings the top's channels to 11.88 um (doc/plan.rst, Floorplan).
+set frozen_core {193.536 88.560}
 set macro_halo 1.08
 # Rows narrower than 14 um beside a macro get no taps, so every logic column is kept wider.
 set min_logic_column 14.0
