@@ -144,6 +144,66 @@ if {$clearance < $notch_gap - 1.0} {
   fault [format "the northwest pair stands only %.3f um clear of the notch" $clearance]
 }
 
+# ROUTING GRID
+# Every copy of the partition meets the top's tracks the same way: each edge lies
+# at the same offset to the tracks of every layer up to M7, the long edges keep
+# the nearest outside track within minimum spacing, and every port is on a track.
+set patterns [track_patterns $grid_layers]
+set offsets [dict create]
+set off_track {}
+foreach inst $partitions {
+  lassign [corners [$inst getBBox]] left bottom right top
+  foreach layer $grid_layers {
+    set pattern [dict get $patterns $layer]
+    if {[lindex $pattern 0] eq "VERTICAL"} {
+      set edges [list west [microns $left] east [microns $right]]
+    } else {
+      set edges [list south [microns $bottom] north [microns $top]]
+    }
+    foreach {side value} $edges {
+      dict lappend offsets "$layer $side" [format %.3f [track_distance $pattern $value $side]]
+    }
+  }
+  foreach {side value} [list south [microns $bottom] north [microns $top]] {
+    set edge_fault [edge_clear_of_tracks $patterns $value $side]
+    if {$edge_fault ne ""} {
+      fault "the $side edge of [$inst getName] lies $edge_fault"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $patterns $layer]} continue
+        lassign [corners [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+        if {[lindex [dict get $patterns $layer] 0] eq "VERTICAL"} {
+          set center [microns [expr {($pin_left + $pin_right) / 2}]]
+        } else {
+          set center [microns [expr {($pin_bottom + $pin_top) / 2}]]
+        }
+        if {[track_distance [dict get $patterns $layer] $center west] > 5e-4} {
+          lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+set misaligned {}
+dict for {key values} $offsets {
+  if {[llength [lsort -unique $values]] > 1} {
+    lappend misaligned "$key at [join [lsort -unique $values] {, }] um"
+  }
+}
+if {[llength $misaligned]} {
+  fault "partition edges lie at different offsets to the tracks: [join [lrange $misaligned 0 2] {; }]"
+}
+if {[llength $off_track]} {
+  fault "[llength $off_track] partition ports are off the top's tracks, such as [lindex $off_track 0]"
+}
+puts [format "TARGETS: partition edges on the grid of %d layers, south and north at %s and %s um from the nearest M6 track" \
+  [llength $grid_layers] [lindex [dict get $offsets "M6 south"] 0] [lindex [dict get $offsets "M6 north"] 0]]
+
 # PINS
 # Edge, stretch of it and layers of each interface. Pins on the notch's edges
 # end their setback inside the die.

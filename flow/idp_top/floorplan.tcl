@@ -27,13 +27,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Macro pins must land on their tracks: the partitions' on M5, the SRAMs' on
-# M4. Each macro origin therefore steps by the common multiple of a track
-# pitch and the site or row.
+# The SRAMs' pins must land on their M4 tracks, so each SRAM origin steps by the
+# common multiple of the M4 pitch and the row.
 set tech [[ord::get_db] getTech]
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
-set m5_pitch [microns [[$tech findLayer M5] getPitch]]
-set part_step [common_step $site_width $m5_pitch]
 set sram_step [common_step $row_height $m4_pitch]
 
 set partitions [instances_of $partition_master]
@@ -53,23 +50,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROUTING GRID
+# The track patterns are read from a provisional floorplan over the bounding box
+# and then cleared, since the L's size depends on them.
+set reach [expr {4 * ($part_width + $part_height)}]
+initialize_floorplan -die_area [list 0 0 $reach $reach] -core_area [list 0 0 $reach $reach] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set patterns [track_patterns $grid_layers]
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+
+# Every copy of the partition must meet the top's tracks the same way, upright or
+# mirrored, so each origin steps by the common multiple of the site or row and the
+# track pitch of every layer up to M7 that runs along the edge in question.
+set grid_x $site_width
+set grid_y $row_height
+dict for {layer pattern} $patterns {
+  lassign $pattern direction offsets pitch
+  if {$direction eq "VERTICAL"} {
+    set grid_x [common_step $grid_x $pitch]
+  } else {
+    set grid_y [common_step $grid_y $pitch]
+  }
+}
+
+# The router treats a partition edge as wide metal, which needs more than minimum
+# spacing on M4 to M6, and a track whose wire clears the edge by minimum spacing but
+# not by that was used and broke the rule. The nearest track outside each long edge
+# must therefore lie within minimum spacing, so that the router leaves it alone.
+set first_y [snap_down $channel_limit $row_height]
+while {$first_y > 0 && [edge_clear_of_tracks $patterns $first_y south] ne ""} {
+  set first_y [expr {$first_y - $row_height}]
+}
+if {$first_y <= 0} {
+  error "OUTLINE: no row under the channel limit keeps a partition's south edge clear of the tracks"
+}
+set north_fault [edge_clear_of_tracks $patterns [expr {$first_y + $part_height}] north]
+if {$north_fault ne ""} {
+  error [format "OUTLINE: a partition %.3f um high puts its north edge %s" $part_height $north_fault]
+}
+
+proc on_grid_down {value} {
+  expr {$::first_y + floor(($value - $::first_y) / $::grid_y + 1e-6) * $::grid_y}
+}
+
+proc on_grid_up {value} {
+  expr {$::first_y + ceil(($value - $::first_y) / $::grid_y - 1e-6) * $::grid_y}
+}
+
 # OUTLINE
 # From the south: feed channel, u_part3, spine, u_part2 and the notch's south
 # edge in the southeast arm; u_part1, spine and u_part0 above it in the
 # northwest arm. The southwest quadrant grows upward if the top's own cells
 # and macros would fill it beyond its utilization.
-set part3_y [snap_down $channel_limit $row_height]
-set part2_y [snap_down [expr {$part3_y + $part_height + $channel_limit}] $row_height]
-set notch_x [snap_up [expr {$part_width + $notch_gap}] $part_step]
-set notch_y [snap_up [expr {$part2_y + $part_height}] $row_height]
+set part3_y $first_y
+set part2_y [on_grid_down [expr {$part3_y + $part_height + $channel_limit}]]
+set notch_x [snap_up [expr {$part_width + $notch_gap}] $grid_x]
+set notch_y [expr {$part2_y + $part_height}]
 set needed [expr {$top_area / $southwest_utilization}]
 if {$notch_x * $notch_y < $needed} {
   set notch_y [snap_up [expr {$needed / $notch_x}] $row_height]
 }
-set part1_y $notch_y
-set part0_y [snap_down [expr {$part1_y + $part_height + $channel_limit}] $row_height]
+set part1_y [on_grid_up $notch_y]
+set part0_y [on_grid_down [expr {$part1_y + $part_height + $channel_limit}]]
 set die_width [snap_up [expr {$notch_x + $part_width}] $site_width]
 set die_height [snap_up [expr {$part0_y + $part_height}] $row_height]
+puts [format "GRID: partition origins step %.3f um east and %.3f um north from (0, %.3f)" $grid_x $grid_y $first_y]
 
 # The outline was fixed at RTL freeze. A netlist or partition that would move it stops
 # the floorplan, so that the change is made on purpose.

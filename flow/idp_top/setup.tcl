@@ -31,7 +31,7 @@ set placement_density 0.4
 # OUTLINE
 # Die width and height and the notch's lower left corner in um, fixed at RTL freeze from
 # the frozen partition, the 11.88 um channels and the top's own area.
-set frozen_outline {368.928 403.920 190.080 207.900}
+set frozen_outline {400.032 406.080 205.632 207.360}
 
 # PINS
 # The router takes the notch for an obstruction and marks any shape that
@@ -44,6 +44,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# Layers whose tracks the partitions' origins are aligned to.
+set grid_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # GRID
 # Strap sets: layer, width, pitch of a VDD and VSS pair, and the centre line
@@ -135,6 +137,93 @@ proc notch_corner {} {
     }
   }
   error "the die has no notch"
+}
+
+# Direction, first track of each pattern and pitch of each layer's tracks across
+# its preferred direction, in um.
+proc track_patterns {layers} {
+  set block [ord::get_db_block]
+  set patterns [dict create]
+  foreach name $layers {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      error "$name has no tracks"
+    }
+    set direction [$layer getDirection]
+    set offsets {}
+    set pitches {}
+    if {$direction eq "HORIZONTAL"} {
+      set count [$grid getNumGridPatternsY]
+    } else {
+      set count [$grid getNumGridPatternsX]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      if {$direction eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY $index] origin lines step
+      } else {
+        lassign [$grid getGridPatternX $index] origin lines step
+      }
+      lappend offsets [microns [expr {$origin % $step}]]
+      lappend pitches $step
+    }
+    if {[llength [lsort -unique $pitches]] != 1} {
+      error "$name has track patterns of different pitches"
+    }
+    dict set patterns $name [list $direction $offsets [microns [lindex $pitches 0]]]
+  }
+  return $patterns
+}
+
+# Distance from a coordinate to the nearest track of a pattern on one side of it,
+# zero for a track on it, in um.
+proc track_distance {pattern value side} {
+  lassign $pattern direction offsets pitch
+  set nearest $pitch
+  foreach offset $offsets {
+    if {$side in {south west}} {
+      set distance [expr {fmod($value - $offset, $pitch)}]
+    } else {
+      set distance [expr {fmod($offset - $value, $pitch)}]
+    }
+    if {$distance < 0} {
+      set distance [expr {$distance + $pitch}]
+    }
+    if {$distance < 5e-4 || $distance > $pitch - 5e-4} {
+      set distance 0.0
+    }
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  return $nearest
+}
+
+# Layers of the partition's obstruction that run along its long edges.
+proc partition_edge_layers {} {
+  set layers {}
+  set master [[ord::get_db] findMaster $::partition_master]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    lappend layers [$layer getName]
+  }
+  return [lsort -unique $layers]
+}
+
+# A partition's long edge at y, facing north or south, must have the nearest track
+# outside it of each of those layers within minimum spacing, where the router
+# leaves it. Gives the first fault, or nothing.
+proc edge_clear_of_tracks {patterns y side} {
+  foreach name [partition_edge_layers] {
+    if {![dict exists $patterns $name]} {
+      return "with no tracks of $name read"
+    }
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set gap [expr {[track_distance [dict get $patterns $name] $y $side] - [microns [$layer getWidth]] / 2.0}]
+    if {$gap >= [microns [$layer getSpacing]] - 5e-4} {
+      return [format "at %.3f um, where a wire on the nearest %s track would clear it by %.3f um" $y $name $gap]
+    }
+  }
+  return ""
 }
 
 # M9 strap boxes of each supply net, in database units.

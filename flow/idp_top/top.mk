@@ -101,7 +101,7 @@ signoff-idp_top: views-idp_top
 # CHECK CASES
 # Each plants one fault in a copy of the placed top, or of its grid, and must be
 # caught by the floorplan check or the bump generator.
-TOP_CASES := top_notch top_orientation top_channel top_pins top_layers top_bumps top_bump_file
+TOP_CASES := top_notch top_orientation top_channel top_partition_grid top_pins top_layers top_bumps top_bump_file
 
 $(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/idp_top/detail_place.odb $(BUILD)/idp_top/grid.odb
 	@tests/cases/expect_failure.sh tests/cases/$* $(BUILD)/cases/$*/log \
