@@ -264,23 +264,43 @@ spine. Partitions are never turned by 90 degrees.
 * Partitions route signals on M1 to M6, the top on M7. M8 and M9 carry power
   only.
 
-Outlines are fixed at RTL freeze from the synthesized area with scan. The
+Outlines are fixed from the routed partition and the top's routing grid. The
 first estimate was about 164 by 82 um for a partition at 52% and about 350 by
 380 um for the bounding box. The fixed outlines are:
 
 =========  ==============================  ==========================================  ============
 level      die                             core                                        area, um2
 =========  ==============================  ==========================================  ============
-idp_part   178.848 x 92.070 um             177.984 x 88.830 um from (0.432, 2.160)     16,466.5
-idp_top    L in 368.928 x 403.920 um       the die, notch from (190.080, 207.900)      113,959
+idp_part   194.400 x 91.800 um             193.536 x 88.560 um from (0.432, 2.160)     17,845.9
+idp_top    L in 400.032 x 406.080 um       the die, notch from (205.632, 207.360)      123,814
 =========  ==============================  ==========================================  ============
 
 The partition's core holds 4,274 um2 of cells with scan and 3,933 um2 of
-macros from its synthesis, 51.9%. Placement, the clock tree and repair bring
-the cells to 4,906 um2, 56.3% of the core in the final layout. The top's L is
-set by the partitions, the 11.88 um channels and the notch clearance; its own
-cells and macros need less than the southwest quadrant gives them. The top's
-bounding box is 149,017 um2, of which the notch takes 35,058.
+macros from its synthesis. Placement, the clock tree and repair bring the
+cells to about 4,930 um2, so the core is sized for 52% of the routed layout,
+not of the netlist. The first outline, sized from the netlist at 51.9%
+(177.984 x 88.830 um), came to 56.3% once routed.
+
+The partitions' positions follow from the top's tracks. ASAP7's tracks repeat
+every 1.728 um across the vertical layers M1 to M7 with the sites, and every
+8.64 um across the horizontal ones with the rows, so every partition origin
+steps by 1.728 um east and 8.64 um north from one first position. Each edge
+of every copy then meets the tracks of each layer in the same way, upright or
+mirrored. The router treats a partition's obstruction as wide metal, which
+needs 72 nm on M4 to M7, so the nearest track outside a long edge must lie
+within minimum spacing of it, where the router never uses it. The first
+position is the highest row under the 12 um channel limit for which the south
+edge keeps that rule (11.88 um). The partition is 340 rows high, because
+91.8 um keeps the rule at its north edge too and leaves 11.88 um spines on the
+8.64 um step. The width is whole steps of the grid for 52% at that height.
+The northwest pair stands 11.232 um clear of the notch, and ``u_part1`` sits
+on the first grid position above the notch's south edge, 3.24 um higher than
+the top of ``u_part2``.
+
+The top's L is set by the partitions, the 11.88 um channels and the notch
+clearance; its own cells and macros need less than the southwest quadrant
+gives them. The top's bounding box is 162,445 um2, of which the notch takes
+38,631.
 
 Power
 -----
@@ -346,7 +366,8 @@ to reach a size, and no function was cut.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that fixes the outlines above. Both levels
+The RTL is frozen at the commit that fixed the first outlines. Both levels
 then passed every bench run on RTL, and the partition passed a whole sign-off
-run. Later RTL changes need a reason from a report, a review or a failing test,
+run. The outlines above replaced the first ones later, with the RTL unchanged,
+because the routed partition filled 56.3% of its first core. Later RTL changes need a reason from a report, a review or a failing test,
 named in the commit.

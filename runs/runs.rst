@@ -20,4 +20,6 @@ record                                        stage reached       WNS     TNS   
 ``idp_top_signoff_1.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
 ``idp_top_signoff_2.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
 ``idp_top_signoff_3.rst``                     sign-off            +43.1   0      +8.5   0         0    4,689
+``idp_part_outline_3.rst`` (partition)       sign-off            +22.2   0      +2.4   0         0    4,932
+``idp_part_outline_3.rst`` (top)             sign-off            +31.3   0      +9.1   2 edges   0    4,928
 ============================================  ==================  ======  =====  =====  ========  ===  =========

@@ -29,8 +29,8 @@ set tap_distance 25.0
 set placement_density 0.4
 
 # OUTLINE
-# Die width and height and the notch's lower left corner in um, fixed at RTL freeze from
-# the frozen partition, the 11.88 um channels and the top's own area.
+# Die width and height and the notch's lower left corner in um, fixed from the
+# partition's outline, the routing grid and the 11.88 um channels.
 set frozen_outline {400.032 406.080 205.632 207.360}
 
 # PINS
