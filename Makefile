@@ -72,7 +72,9 @@ synth-%: $(BUILD)/%/synth.v
 # LAYOUT STAGES
 # Each stage reads the previous stage's database (the first reads the netlist) and writes
 # its own database, DEF and netlist.
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
+# The ECO stage has procs of its own in the library.
+stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")
@@ -85,7 +87,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): $(2)"
 	@$$(call logged,$(1),$(2),$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
 	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=flow/$(1)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
-	@grep -h -E '^(OUTLINE|CELLS|SCAN|CLOCKS|TIMING|ROUTING):' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h -E '^(OUTLINE|CELLS|SCAN|CLOCKS|TIMING|ROUTING|ECO):' $(BUILD)/$(1)/logs/$(2).log || true
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef

@@ -9,12 +9,12 @@ idp_part_MACROS := fakeram_256x64 fakeregfile_128x64
 idp_part_MACRO_LEF := $(foreach macro,$(idp_part_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 idp_part_MACRO_LIB := $(foreach macro,$(idp_part_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 idp_part_STAGES := floorplan grid scan global_place detail_place
-idp_part_ROUTE_STAGES := clock_tree repair route finish
-idp_part_TREE_STAGES := repair route finish
+idp_part_ROUTE_STAGES := clock_tree repair route eco finish
+idp_part_TREE_STAGES := repair route eco finish
 idp_part_CI_STAGE := global_place
 
 # The kit ships no layout of either macro.
 idp_part_GDS_ALLOW_EMPTY := fake.*
 
-# The router may take eight threads.
-$(BUILD)/idp_part/route.odb: private THREADS := 8
+# The router may take eight threads, also in the ECO's route.
+$(BUILD)/idp_part/route.odb $(BUILD)/idp_part/eco.odb: private THREADS := 8
