@@ -93,6 +93,7 @@ proc eco_report_left {figures setup_margin hold_margin} {
       }
     }
   }
+  puts "ECO: left unfixed for sign-off to judge: [join $left {, }]"
 }
 
 # ROUTER VIOLATIONS
