@@ -266,7 +266,7 @@ case-ir_sum_drop:
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
-OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)

@@ -29,3 +29,19 @@ case-equivalence: $(CASE_STAGE)
 cases: $(addprefix case-,$(FLOW_CASES) floorplan_targets equivalence)
 
 .PHONY: cases $(addprefix case-,$(FLOW_CASES) floorplan_targets equivalence)
+
+# ECO CASES
+# Each plants violations in a copy of the routed partition and runs the ECO stage on it,
+# which must fix them all (eco_repair) or name what it leaves (eco_unfixable).
+ECO_CASES := eco_repair eco_unfixable
+ROUTED_STAGE := $(BUILD)/$(CASE_BLOCK)/route.odb
+
+$(addprefix case-,$(ECO_CASES)): private THREADS := 8
+
+$(addprefix case-,$(ECO_CASES)): case-%: $(ROUTED_STAGE)
+	@tests/cases/expect_lines.sh tests/cases/$* $(CASE_BUILD)/$*/log \
+	  env $(call case_env,$*) $(call tree_env,$(CASE_BLOCK),eco) STAGE_INPUT=$< $(RUN_ROUTER) flow/lib/stage.tcl
+
+eco-cases: $(addprefix case-,$(ECO_CASES))
+
+.PHONY: eco-cases $(addprefix case-,$(ECO_CASES))
