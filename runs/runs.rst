@@ -20,4 +20,8 @@ record                                        stage reached       WNS     TNS   
 ``idp_top_signoff_1.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
 ``idp_top_signoff_2.rst``                     sign-off            +7.8    0      +8.1   0         0    4,721
 ``idp_top_signoff_3.rst``                     sign-off            +43.1   0      +8.5   0         0    4,689
+``idp_eco_stage_1.rst`` (partition, before)   route, extracted    +18.7   0      +5.2   0         0    4,906
+``idp_eco_stage_1.rst`` (partition, after)    ECO, extracted      +18.7   0      +10.1  0         0    4,907
+``idp_eco_stage_1.rst`` (top, rebuilt)        route, extracted    -8.0           +11.4  0         0
+``idp_eco_stage_1.rst`` (top, after)          ECO, extracted      +13.0   0      +11.4  0         0    4,854
 ============================================  ==================  ======  =====  =====  ========  ===  =========
