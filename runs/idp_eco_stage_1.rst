@@ -129,6 +129,10 @@ Not run or not seen
 
 - Whole sign-off runs of either level, the GDS, flat timing and the other own
   scripts. Only ``slack,electrical`` ran, above.
+- The stage extracts in the session that writes its database, although the Makefile
+  extracts the final layout in a session of its own because extraction dropped the
+  router's patches. On the routed partition, the DEF written after an extraction had the
+  same checksum as the one written before it, so that did not happen here.
 - The retry on a pin without access (DRT-1231) never ran. The router has no separate
   pin access step, and no ECO route here left a violation to retry on.
 - Antennas are counted after every ECO route, but the kit's LEF has no antenna rules,
