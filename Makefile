@@ -218,6 +218,10 @@ include tests/cases/cases.mk
 include scripts/sim_checks.mk
 include scripts/flat_timing.mk
 
+# Activity of the workload's virus window on the final netlists, the check that the window
+# is the virus, and the power of each level and partition instance.
+include scripts/activity.mk
+
 # SLVT share of each level's final layout.
 SLVT_LIMIT_PCT := 32
 VT_LEVELS := idp_part idp_top
