@@ -10,6 +10,7 @@ ACTIVITY_WALL := 600
 ACTIVITY_BENCH := model/idp_model_pkg.sv tb/idp_tb.sv tb/idp_virus_probe.sv
 ACTIVITY_SAIF = $(ACTIVITY_DIR)/idp_top.saif
 ACTIVITY_X_SAIF = $(ACTIVITY_DIR)/idp_top_x.saif
+ACTIVITY_OUTPUTS := window workload.log trace.txt window.log nets.saif nets.saif.status idp_top.saif idp_top_x.saif
 
 # Unknown time of a net is taken as random data, 0.5 toggles a cycle, in the bound.
 X_TOGGLES := 0.5
@@ -25,7 +26,7 @@ activity_run = { timeout $(ACTIVITY_WALL) $(call simulate,$(1)/files.f,$(ACTIVIT
 activity:
 	@echo "idp_top: activity of the workload's virus window on the final netlists"
 	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
-	@rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
+	@mkdir -p $(ACTIVITY_DIR) && rm -f $(addprefix $(ACTIVITY_DIR)/,$(ACTIVITY_OUTPUTS))
 	@$(call level_netlists,$(ACTIVITY_DIR),idp_top)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(ACTIVITY_DIR)/idp_part.v $(ACTIVITY_DIR)/idp_top.v \
 	  $(ACTIVITY_BENCH) > $(ACTIVITY_DIR)/files.f
@@ -79,7 +80,7 @@ power_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PART_NETLIST) $(FLAT_
 power-virus: activity
 	@echo "idp_top: power of the virus window"
 	@$(call require,$(power_inputs))
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/power.tsv
 	@timeout $(POWER_WALL) env DESIGN_TOP=$(idp_top_TOP) LIBERTY="$(LIB_TYPICAL)" MACRO_LEF="$(flat_macro_lef)" \
 	  MACRO_LIB="$(flat_macro_lib)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) PARTITIONS="$(FLAT_PARTITIONS)" \
