@@ -81,6 +81,7 @@ steps passed and failed.
 | `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
+| `make activity`, `make virus-check`, `make power-virus` | the virus window's activity as SAIF, the check that it is the virus, and the power of each level and partition instance (`doc/power.rst`) |
 
 The build goes to `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
