@@ -267,8 +267,9 @@ case-ir_sum_drop:
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
-OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
-OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop
+OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum \
+  virus-check power-virus
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop virus-cases
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
