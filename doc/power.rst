@@ -55,7 +55,7 @@ What the activity leaves out:
   no toggle. In the window 4,911 of the top's 36,855 nets and about 3,130 of
   each partition's 34,848 hold X at some time, 6.6% and 4.8% of the net time.
   Taken as random data, they add 5.8 mW (1.6%) to the whole design.
-* The macros' inside. A macro's power is its Liberty figures (below), whatever
+* The inside of the macros. A macro's power is its Liberty figures (below), whatever
   its pins do.
 * The ``L`` cells run on the models of their ``R`` twins, which have the same
   function. The power is taken on the netlists as built.
