@@ -220,6 +220,10 @@ include tests/cases/cases.mk
 include scripts/sim_checks.mk
 include scripts/flat_timing.mk
 
+# Activity of the workload's virus window on the final netlists, the check that the window
+# is the virus, and the power of each level and partition instance.
+include scripts/activity.mk
+
 # SLVT share of each level's final layout.
 SLVT_LIMIT_PCT := 32
 VT_LEVELS := idp_part idp_top
@@ -265,8 +269,9 @@ case-ir_sum_drop:
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
-OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
-OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases
+OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum \
+  virus-check power-virus
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
