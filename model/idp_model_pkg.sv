@@ -334,4 +334,77 @@ package idp_model_pkg;
     endfunction
   endclass
 
+  // APB RELEASE
+  // presetn is released through two pclk flip-flops, and the acknowledge
+  // synchronizer leaves reset high. Edges are the rising edges of pclk from
+  // the first one after presetn rises (edge 1), and the setup edge is the first
+  // at which psel is sampled high (0 if psel rose while presetn was low). The
+  // access then completes at the returned edge and reads like any other.
+  localparam int APB_ACCESS_EDGES  = 4;
+  localparam int APB_RELEASE_EDGES = 9;
+
+  function automatic int unsigned apb_done_edge(int unsigned setup_edge);
+    if (setup_edge + APB_ACCESS_EDGES < APB_RELEASE_EDGES)
+      return APB_RELEASE_EDGES;
+    return setup_edge + APB_ACCESS_EDGES;
+  endfunction
+
+  // SEND ARBITRATION
+  // Once a destination's next beat belongs to a batch whose last inverse beat
+  // has been accepted, at most this many beats of the other destinations of
+  // its stream leave before that beat. Up to three beats granted earlier can
+  // still be in the output stages, and the round robin then reaches the
+  // destination after at most two more.
+  localparam int SEND_WAIT_BEATS = 5;
+
+  // BIST FAIL BITS
+  // Macro m is bit m of {BIST_FAIL_PART, BIST_FAIL_TOP[5:0]}. Paths are below
+  // idp_top, without brackets, as the macro models' fault option reads them.
+  localparam int BIST_MACROS = 38;
+
+  function automatic string bist_macro_path(int unsigned macro);
+    int unsigned part;
+    int unsigned index;
+    if (macro < 2)
+      return $sformatf("u_staging%0d.u_ram", macro);
+    if (macro < 6)
+      return $sformatf("g_bank%0d.u_bank.u_rf", macro - 2);
+    part = (macro - 6) / 8;
+    index = (macro - 6) % 8;
+    if (index < 4)
+      return $sformatf("u_part%0d.g_engine%0d.u_table.u_ram", part, index);
+    return $sformatf("u_part%0d.g_engine%0d.u_send.u_rf", part, index - 4);
+  endfunction
+
+  // Macros named by one entry of +macro_fault: '+'-separated parts of a path,
+  // or "all".
+  function automatic bit [BIST_MACROS-1:0] bist_faulty(string entry);
+    bit [BIST_MACROS-1:0] faulty;
+    string names[$];
+    string name;
+    faulty = '0;
+    name = "";
+    for (int i = 0; i <= entry.len(); i++) begin
+      if (i == entry.len() || entry[i] == "+") begin
+        if (name.len() > 0)
+          names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, entry.substr(i, i)};
+      end
+    end
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      string path;
+      path = bist_macro_path(m);
+      foreach (names[k]) begin
+        if (names[k] == "all")
+          faulty[m] = 1'b1;
+        for (int i = 0; i + names[k].len() <= path.len(); i++)
+          if (path.substr(i, i + names[k].len() - 1) == names[k])
+            faulty[m] = 1'b1;
+      end
+    end
+    return faulty;
+  endfunction
+
 endpackage
