@@ -145,6 +145,16 @@ An owner map that gives two destinations of one partition the same chip is
 legal, but their packets then interleave under one TDEST. Unused data bytes
 (``tkeep`` low) are zero.
 
+The four destinations of a stream take turns, one beat a turn, in the order
+``4P`` to ``4P+3`` and round again. A destination with no beat ready at its
+turn is passed over until the next round. Up to three beats that have been
+granted wait in the stream's output stages, and they leave in the order of
+their grants. Which destination opens a batch's packets is not defined. The
+NIC may rely on a bound. Once a destination's next beat belongs to a batch
+whose last inverse beat has been accepted, at most five beats of the stream's
+other destinations leave before that beat. The count starts at that
+acceptance, or at the destination's previous beat if that comes later.
+
 Inverse stream (``inv_``), master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -244,7 +254,20 @@ Each reset acts alone.
 * **APB reset** (``presetn`` low). Returns the APB side to idle. An access in
   progress is abandoned: a write is applied once or not at all, and never
   after the next access has started. Core registers, counters and traffic are
-  not touched. After ``presetn`` rises, the first access completes normally.
+  not touched. The release is described below.
+
+After ``presetn`` rises, the release passes two ``pclk`` flip-flops, and the
+bridge then waits two more edges until its acknowledge synchronizer, which
+leaves reset high, has dropped. Count the rising edges of ``pclk`` from the
+first one after ``presetn`` rises (edge 1), and let S be the edge at which
+``psel`` of the first access is first sampled high (S = 0 if ``psel`` rose
+while ``presetn`` was still low). With ``clk`` running, that access completes
+at edge max(S + 4, 9), which means ``pready`` is sampled high there. An access
+started in the first cycle after ``presetn`` rises (S = 1 or 2) therefore
+completes at edge 9, and like any later access it returns the register's value,
+or applies its write, with ``pslverr`` low unless the address is unmapped. A
+release that falls within the flip-flops' recovery time of an edge may be
+counted from the next edge.
 
 An APB access that overlaps a core reset is either applied once before the
 reset (and reports OKAY), or not applied (and reports PSLVERR). It is never
@@ -265,7 +288,8 @@ a batch while an older batch's inverse beats wait         results of the new bat
 batch n+2 while a destination has not sent batch n        the scatter of batch n+2 waits
 owner map or batch size written while a batch is open     applies from the next batch, the open batch keeps its values
 APB access during a core reset                            completes with PSLVERR and applies nothing
-APB access in the first cycle after a reset ends          completes normally
+APB access in the first cycle after a core reset ends     completes normally
+APB access in the first cycle after ``presetn`` rises     completes at the ninth ``pclk`` edge after the rise, normally
 BIST start while not idle                                 refused, ``BIST_STATUS.refused`` set
 a counter increment in the cycle of COUNT_CLEAR           the counter reads 0 afterwards
 two engines' results for one lane in one cycle            both delivered, in either order

@@ -88,6 +88,11 @@ captures read data in the cycle after the read wherever it needs it later,
 and a design that leans on a held output fails in simulation. The macros have
 typical timing views only, so every figure that rests on them is an estimate.
 
+The models also take a fault option that only the bench sets
+(``+macro_fault``). It names, for each BIST run in turn, the macros whose last
+word then reads its top bit as 0, so that the bench can see every fail bit of
+both BIST levels rise for the right macro.
+
 A dedup table entry holds the 52-bit tag and the 10-bit slot. A send buffer
 entry holds the 64-bit ID. An inverse bank entry holds the four 16-bit results
 of one input beat.
