@@ -213,8 +213,8 @@ $(foreach block,$(routed_blocks),$(eval $(call view_rules,$(block))))
 include tests/cases/cases.mk
 
 # OWN SIGN-OFF SCRIPTS
-# Scan shift and four-state simulations of the final netlists, and flat timing across
-# the hierarchy with the clock skew through it.
+# Scan shift, four-state and BIST simulations of the final netlists, the bench in the
+# simulator, and flat timing across the hierarchy with the clock skew through it.
 include scripts/sim_checks.mk
 include scripts/flat_timing.mk
 
@@ -263,7 +263,7 @@ case-ir_sum_drop:
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
-OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
+OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing ir-sum
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop
 
 signoff:

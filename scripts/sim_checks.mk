@@ -90,6 +90,56 @@ four-state-idp_top:
 	@$(call four_state_run,$(FOUR_STATE)/idp_top,idp_top,$(CELL_MODELS) $(MACRO_MODELS) \
 	  $(FOUR_STATE)/idp_top/idp_part.v $(FOUR_STATE)/idp_top/idp_top.v)
 
+# TESTBENCH ON RTL
+# Every run that design.json lists for the bench, in the simulator. Sign-off runs the
+# same list in Verilator.
+BENCH_SIM = $(SIM_CHECKS)/bench
+
+bench-sim:
+	@echo "idp_top RTL: every bench run in the simulator"
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	  status=0; \
+	  while read -r run; do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ',' | cut -c1-40); \
+	    scripts/check_bench_log.sh "RTL, $$name" $(BENCH_SIM)/$$name.log '^BENCH PASS$$' 1 \
+	      timeout $(SIM_WALL) $(call simulate,tb/idp_tb.f,idp_tb,$$run) | grep -E ': (pass|FAIL|time-out)' || status=1; \
+	  done; \
+	  exit $$status; }
+
+# BIST ON THE FINAL NETLISTS
+# The testbench's bist run, which starts BIST over APB and expects no fail, and its
+# bist_fault run, with the fault list that design.json gives the bench. Under idp_part
+# the partition's netlist stands in all four instances of the top's RTL, and under
+# idp_top both levels' netlists run.
+BIST_NETLIST = $(SIM_CHECKS)/bist_netlist
+BIST_NETLIST_LEVELS := idp_part idp_top
+BIST_WALL := 900
+BIST_BENCH := model/idp_model_pkg.sv tb/idp_tb.sv
+BIST_FAULT_RUN = $(shell python3 -c 'import json; print(" ".join(run for run in \
+  json.load(open("design.json"))["bench"]["plusargs"] if run.startswith("+test=bist_fault ")))')
+BIST_PASS_LINE := ^BIST RESULT (first|second) BIST: BIST_STATUS 00000001 BIST_FAIL_TOP 00000000 BIST_FAIL_PART 00000000$$
+BIST_FAULT_LINE := ^BIST FAULT: [0-9]+ runs, 38 of 38 fail bits raised, 38 told apart$$
+
+# $(call bist_netlist_files,folder,level)
+bist_netlist_files = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) \
+  $(if $(filter idp_top,$(2)),$(1)/idp_part.v $(1)/idp_top.v,$(idp_top_RTL) $(1)/idp_part.v) \
+  $(BIST_BENCH) > $(1)/files.f
+
+# $(call bist_netlist_run,folder,level,run,plusargs,expected line,count)
+bist_netlist_run = scripts/check_bench_log.sh "$(2) netlist, $(3)" $(1)/$(3).log '$(5)' $(6) \
+  timeout $(BIST_WALL) $(call simulate,$(1)/files.f,idp_tb,$(4))
+
+bist-netlist: $(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS))
+
+$(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS)): bist-netlist-%:
+	@echo "$*: BIST of every macro on the final netlists"
+	@$(call require,$(call level_inputs,$*) $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
+	@[ -n '$(BIST_FAULT_RUN)' ] || { echo "design.json lists no bist_fault run"; exit 1; }
+	@$(call level_netlists,$(BIST_NETLIST)/$*,$*)
+	@$(call bist_netlist_files,$(BIST_NETLIST)/$*,$*)
+	@$(call bist_netlist_run,$(BIST_NETLIST)/$*,$*,bist,+test=bist,$(BIST_PASS_LINE),2)
+	@$(call bist_netlist_run,$(BIST_NETLIST)/$*,$*,bist_fault,$(BIST_FAULT_RUN),$(BIST_FAULT_LINE),1)
+
 # CHECK CASES
 # Each case plants one fault in a copy of a final netlist. Its plant.tcl takes the
 # copy of the named level's own netlist and rewrites it in place.
@@ -117,9 +167,19 @@ $(addprefix case-,$(FOUR_STATE_CASES)): case-%:
 	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
 	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
 
-SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES)
+BIST_NETLIST_CASES := bist_netlist_stuck_read
+
+$(addprefix case-,$(BIST_NETLIST_CASES)): case-%:
+	@$(call require,$(call level_inputs,idp_part) $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
+	@$(call level_netlists,$(BIST_NETLIST)/cases/$*,idp_part)
+	@tclsh tests/cases/$*/plant.tcl $(BIST_NETLIST)/cases/$*/idp_part.v
+	@$(call bist_netlist_files,$(BIST_NETLIST)/cases/$*,idp_part)
+	@tests/cases/expect_failure.sh tests/cases/$* $(BIST_NETLIST)/cases/$*/log \
+	  $(call bist_netlist_run,$(BIST_NETLIST)/cases/$*,idp_part,bist,+test=bist,$(BIST_PASS_LINE),2)
+
+SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(BIST_NETLIST_CASES)
 
 sim-cases: $(addprefix case-,$(SIM_CASES))
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) four-state four-state-rtl four-state-idp_top \
-  sim-cases $(addprefix case-,$(SIM_CASES))
+  bench-sim bist-netlist $(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS)) sim-cases $(addprefix case-,$(SIM_CASES))

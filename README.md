@@ -81,6 +81,8 @@ steps passed and failed.
 | `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
+| `make bist-netlist` (`-idp_part`, `-idp_top`) | BIST of all 38 macros on the final netlists, passing and with the bench's fault list |
+| `make bench-sim` | every bench run on the RTL in the simulator |
 
 The build goes to `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
