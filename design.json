@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=bist",
-      "+test=bist_fault +macro_fault=staging1,bank2,part1.g_engine3.u_table,part2.g_engine0.u_send,all,part1.+part3.+staging1+bank1+bank3,part2.+part3.+bank2+bank3,engine1+engine3,engine2+engine3,send,bank,part",
+      "+test=bist_fault +macro_fault=staging1,bank2,part1.engine3.table,part2.engine0.send,all,part1.+part3.+staging1+bank1+bank3,part2.+part3.+bank2+bank3,engine1+engine3,engine2+engine3,send,bank,part",
       "+test=latency",
       "+test=handover",
       "+test=random +seed=1 +rounds=2"

@@ -359,21 +359,22 @@ package idp_model_pkg;
 
   // BIST FAIL BITS
   // Macro m is bit m of {BIST_FAIL_PART, BIST_FAIL_TOP[5:0]}. Paths are below
-  // idp_top, without brackets, as the macro models' fault option reads them.
+  // idp_top, as the macro models' fault option reads them: without brackets
+  // and without the u_ and g_ prefixes.
   localparam int BIST_MACROS = 38;
 
   function automatic string bist_macro_path(int unsigned macro);
     int unsigned part;
     int unsigned index;
     if (macro < 2)
-      return $sformatf("u_staging%0d.u_ram", macro);
+      return $sformatf("staging%0d.ram", macro);
     if (macro < 6)
-      return $sformatf("g_bank%0d.u_bank.u_rf", macro - 2);
+      return $sformatf("bank%0d.bank.rf", macro - 2);
     part = (macro - 6) / 8;
     index = (macro - 6) % 8;
     if (index < 4)
-      return $sformatf("u_part%0d.g_engine%0d.u_table.u_ram", part, index);
-    return $sformatf("u_part%0d.g_engine%0d.u_send.u_rf", part, index - 4);
+      return $sformatf("part%0d.engine%0d.table.ram", part, index);
+    return $sformatf("part%0d.engine%0d.send.rf", part, index - 4);
   endfunction
 
   // Macros named by one entry of +macro_fault: '+'-separated parts of a path,

@@ -12,10 +12,12 @@ module fakeram7_256x256 (
 
   // FAULT OPTION
   // Bench only: +macro_fault=RUN1,RUN2,... names the instances that are faulty
-  // in each BIST run, as '+'-separated parts of their path without brackets,
-  // or "all". A faulty instance reads the top bit of its last word as 0. A BIST
-  // run is counted at each ascending sweep of zero writes over every word with
-  // no read between, which is how the March test begins.
+  // in each BIST run, as '+'-separated parts of their path, or "all". The path
+  // is taken without brackets and without the u_ and g_ prefixes of its names,
+  // because a flattened netlist adds some. A faulty instance reads the top bit
+  // of its last word as 0. A BIST run is counted at each ascending sweep of
+  // zero writes over every word with no read between, which is how the March
+  // test begins.
   reg [63:0] fault_runs;   // bit k: faulty in BIST run k
   integer    fault_run;
   integer    sweep_next;
@@ -40,9 +42,16 @@ module fakeram7_256x256 (
     sweep_next = 0;
     raw = $sformatf("%m");
     path = "";
-    for (int i = 0; i < raw.len(); i++)
-      if (!(raw[i] inside {"\\", " ", "[", "]"}))
-        path = {path, raw.substr(i, i)};
+    for (int i = 0; i < raw.len(); i++) begin
+      if (raw[i] inside {"\\", " ", "[", "]"})
+        continue;
+      if ((path.len() == 0 || path[path.len() - 1] == ".") && raw[i] inside {"u", "g"}
+          && i + 1 < raw.len() && raw[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      path = {path, raw.substr(i, i)};
+    end
     if ($value$plusargs("macro_fault=%s", list)) begin
       list = {list, ","};
       run = 1;
