@@ -123,37 +123,37 @@ figure that contains them is an estimate:
   macro (8 mW for a staging SRAM, 3 mW for a dedup table or a send buffer, 2 mW
   for an inverse bank), as sign-off does.
 
-Power in the window, from ``runs/idp_power_virus_1.rst``:
+Power in the window on the signed-off layouts, from ``runs/idp_signoff_4.rst``:
 
 =======================  ========  =========  =========  ========  ========  =========
 block                    cells mW  macros mW  access mW  total mW  x1.25 mW  on macros
 =======================  ========  =========  =========  ========  ========  =========
-``idp_top`` own              21.2       27.9       24.0      73.1      91.4        71%
-``u_part0``                  16.3       33.4       24.0      73.8      92.2        78%
-``u_part1``                  16.4       33.4       24.0      73.8      92.3        78%
-``u_part2``                  16.4       33.4       24.0      73.8      92.3        78%
-``u_part3``                  16.4       33.4       24.0      73.9      92.3        78%
-``idp_top`` whole            86.8      161.6      120.0     368.4     460.5        76%
+``idp_top`` own              21.3       27.9       24.0      73.1      91.4        71%
+``u_part0``                  16.6       33.4       24.0      74.0      92.5        78%
+``u_part1``                  16.7       33.4       24.0      74.1      92.6        78%
+``u_part2``                  16.6       33.4       24.0      74.1      92.6        78%
+``u_part3``                  16.7       33.4       24.0      74.1      92.6        78%
+``idp_top`` whole            87.8      161.6      120.0     369.4     461.7        76%
 =======================  ========  =========  =========  ========  ========  =========
 
 Three quarters of the power rests on the macros' fixed figures, so the real
-SRAM views will move these figures far more than the activity can. The cells
-draw 86.8 mW, of which the clock network takes 23.1 mW, the registers 34.0 mW
-and the rest of the logic 29.7 mW.
+SRAM views will move these figures far more than the activity can. On the
+earlier layouts of ``runs/idp_power_virus_1.rst`` the cells drew 86.8 mW, of
+which the clock network took 23.1 mW, the registers 34.0 mW and the rest of
+the logic 29.7 mW.
 
 Sign-off takes its power of the same window with its own simulation of the
 final netlists, its own extraction, and the same macro figures. At the top each
 partition instance counts with the partition's own run, which is ``u_part0``'s.
-On the same layouts (``runs/idp_part_signoff_2.rst`` and
-``runs/idp_top_signoff_3.rst``):
+On the same layouts:
 
 =======================  ===========  =======  ==========
 figure                   sign-off mW  here mW  difference
 =======================  ===========  =======  ==========
-partition, total               73.9     73.8      -0.2%
-partition, cells               16.4     16.3      -0.5%
-top, cells of its own          21.5     21.2      -1.1%
-whole design                  369.1    368.4      -0.2%
+partition, total               74.2     74.1      -0.1%
+partition, cells               16.6     16.6      +0.0%
+top, cells of its own          21.5     21.3      -1.3%
+whole design                  370.1    369.4      -0.2%
 =======================  ===========  =======  ==========
 
 The macros agree to 0.1 mW, since both rest on the same fixed figures. The
