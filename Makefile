@@ -150,31 +150,6 @@ timing-$(1): $(BUILD)/$(1)/$(1).spef flow/lib/timing.tcl
 	  grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/$(1)/logs/timing_$$$$mode.log; \
 	done
 
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib \
-  $(BUILD)/$(1)/abstract/$(1)_tt.lib
-
-# Each corner's model is written in a session of its own, or the fast model takes the slow
-# clock-to-output.
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
-	@echo "$(1): abstract and slow timing model"
-	@$$(call logged,$(1),abstract_ss,$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" CORNER=ss \
-	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
-	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
-
-$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
-	@echo "$(1): fast timing model"
-	@$$(call logged,$(1),abstract_ff,$$(call block_env,$(1)) LIBERTY="$$(LIB_FAST)" CORNER=ff \
-	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
-	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
-
-# Sign-off times the typical corner too, and a block with only a slow view there would be
-# taken as typical-only.
-$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl
-	@echo "$(1): typical timing model"
-	@$$(call logged,$(1),abstract_tt,$$(call block_env,$(1)) LIBERTY="$$(LIB_TYPICAL)" CORNER=tt \
-	  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$$< ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
-	  $$(RUN_ROUTER) flow/lib/abstract.tcl)
-
 # The macros' layouts stay empty where the kit has none.
 gds-$(1): $(BUILD)/$(1)/$(call final_stage,$(1)).gds
 
@@ -199,13 +174,50 @@ views-$(1): abstract-$(1) gds-$(1) routed-image-$(1) $(BUILD)/$(1)/$(1).spef
 signoff-$(1): views-$(1) $(BUILD)/$(1)/synth.v
 	signoff run signoff/$(1).toml --record
 
-.PHONY: timing-$(1) abstract-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1)
+.PHONY: timing-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 routed_blocks = $(foreach block,$(BLOCKS),$(if $($(block)_ROUTE_STAGES),$(block)))
 $(foreach block,$(routed_blocks),$(eval $(call view_rules,$(block))))
+
+# ABSTRACTS
+# Each corner's model is written in a session of its own, or the fast model takes the slow
+# clock-to-output. A hardened block inside is read with its own model of the same corner,
+# and the SRAMs with their one view. ABSTRACT_SUPPLY_LAYER names the strap layer of a level
+# that is fed from bumps, whose straps there become its supply pins.
+corner_macro_lib = $(patsubst %_ss.lib,%_$(2).lib,$($(1)_MACRO_LIB))
+
+abstract_env = $(call block_env,$(1)) MACRO_LIB="$(call corner_macro_lib,$(1),$(2))" CORNER=$(2) \
+  STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb SPEF_FILE=$(BUILD)/$(1)/$(1).spef \
+  ABSTRACT_DIR=$(BUILD)/$(1)/abstract ABSTRACT_SUPPLY_LAYER=$($(1)_ABSTRACT_SUPPLY_LAYER)
+
+abstract_inputs = $(BUILD)/$(1)/$(1).spef flow/lib/abstract.tcl $(filter $(BUILD)/%,$(call corner_macro_lib,$(1),$(2)))
+
+define abstract_rules
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib \
+  $(BUILD)/$(1)/abstract/$(1)_tt.lib
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(call abstract_inputs,$(1),ss)
+	@echo "$(1): abstract and slow timing model"
+	@$$(call logged,$(1),abstract_ss,$$(call abstract_env,$(1),ss) LIBERTY="$$(LIB_SLOW)" $$(RUN_ROUTER) flow/lib/abstract.tcl)
+	@grep -h '^ABSTRACT:' $(BUILD)/$(1)/logs/abstract_ss.log
+
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(call abstract_inputs,$(1),ff)
+	@echo "$(1): fast timing model"
+	@$$(call logged,$(1),abstract_ff,$$(call abstract_env,$(1),ff) LIBERTY="$$(LIB_FAST)" $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+# Sign-off times the typical corner too, and a block with only a slow view there would be
+# taken as typical-only.
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(call abstract_inputs,$(1),tt)
+	@echo "$(1): typical timing model"
+	@$$(call logged,$(1),abstract_tt,$$(call abstract_env,$(1),tt) LIBERTY="$$(LIB_TYPICAL)" $$(RUN_ROUTER) flow/lib/abstract.tcl)
+
+.PHONY: abstract-$(1)
+endef
+
+$(foreach block,$(routed_blocks),$(eval $(call abstract_rules,$(block))))
 
 # CHECK CASES
 # Each case in tests/cases plants one fault in a copy of a block's database or constraints

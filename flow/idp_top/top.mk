@@ -66,6 +66,11 @@ timing-idp_top: $(BUILD)/idp_top/idp_top.spef flow/idp_top/timing.tcl
 	  $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/idp_top/logs/timing.log
 
+# The top's abstract and timing models, for a chip that places it as a block. The chip
+# feeds it through bumps on its M9 straps, which the abstract gives as its supply pins.
+idp_top_ABSTRACT_SUPPLY_LAYER := M9
+$(eval $(call abstract_rules,idp_top))
+
 # KLayout reads relative LEF paths from the DEF's folder.
 gds-idp_top: $(BUILD)/idp_top/finish.gds
 

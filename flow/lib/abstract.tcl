@@ -18,36 +18,164 @@ write_timing_model -library_name ${top}_$corner -cell_name $top [file join $::en
 if {$corner ne "ss"} {
   exit
 }
+set block [ord::get_db_block]
+
+# SUPPLY PINS ON THE BUMP LAYER
+# A level that is fed from bumps has its supply ports only as stubs at the die edge.
+# Its straps on the bump layer are made the supply pins instead, in this session
+# only, so that the level above connects and feeds current along the whole strap.
+if {[env_list ABSTRACT_SUPPLY_LAYER] ne ""} {
+  set supply_layer [[[ord::get_db] getTech] findLayer $::env(ABSTRACT_SUPPLY_LAYER)]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $supply_layer} continue
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+        odb::dbBox_create $bpin $supply_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr straps
+      }
+    }
+    if {!$straps} {
+      error "ABSTRACT: $name has no strap on $::env(ABSTRACT_SUPPLY_LAYER)"
+    }
+  }
+}
+
 set lef [file join $::env(ABSTRACT_DIR) $top.lef]
 write_abstract_lef -bloat_occupied_layers $lef
+
+# DIE RECTANGLES
+# The die polygon cut into horizontal slabs, in um: one for a rectangle, two for an L.
+set die_points [[$block getDieAreaPolygon] getPoints]
+set die_edges {}
+foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
+  lassign $point x1 y1
+  lassign $next x2 y2
+  if {$x1 == $x2 && $y1 != $y2} {
+    lappend die_edges [list $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+  }
+}
+set die_rects {}
+set levels [lsort -integer -unique [lmap point $die_points {lindex $point 1}]]
+foreach bottom [lrange $levels 0 end-1] top_edge [lrange $levels 1 end] {
+  set middle [expr {($bottom + $top_edge) / 2.0}]
+  set crossings [lsort -integer [lmap edge $die_edges {
+    lassign $edge x low high
+    if {$middle < $low || $middle > $high} continue
+    set x
+  }]]
+  foreach {left right} $crossings {
+    lappend die_rects [list [microns $left] [microns $bottom] [microns $right] [microns $top_edge]]
+  }
+}
+
+# Routing layers above the highest one that holds a pin or a supply strap stay open.
+set highest 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+}
 
 # SUPPLY PIN SEGMENTS
 # The drop analysis feeds a block's current into the middle of each of its supply pin
 # rectangles. Each supply strap is therefore given as segments of at most one top strap
-# pitch, so that the current enters the top's grid along the whole strap, as it leaves
-# it in the block's own analysis. The metal is the same.
+# pitch along its length, so that the current enters the grid above along the whole
+# strap, as it leaves it in the block's own analysis. The metal is the same.
 set segment 5.4
 set channel [open $lef]
 set lines [split [read $channel] \n]
 close $channel
+set tech [[ord::get_db] getTech]
 set pin ""
+set in_obs 0
+set skip_layer 0
 set rewritten {}
 set segments 0
+set clipped 0
 foreach line $lines {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
     set pin $name
   } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
     set pin ""
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
   }
   if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-    set count [expr {int(ceil(($x2 - $x1) / $segment))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set left [expr {$x1 + $index * ($x2 - $x1) / $count}]
-      set right [expr {$index == $count - 1 ? $x2 : $x1 + ($index + 1) * ($x2 - $x1) / $count}]
-      lappend rewritten [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y1 $right $y2]
-      incr segments
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set count [expr {int(ceil(($x2 - $x1) / $segment))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set left [expr {$x1 + $index * ($x2 - $x1) / $count}]
+        set right [expr {$index == $count - 1 ? $x2 : $x1 + ($index + 1) * ($x2 - $x1) / $count}]
+        lappend rewritten [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y1 $right $y2]
+        incr segments
+      }
+    } else {
+      set count [expr {int(ceil(($y2 - $y1) / $segment))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set low [expr {$y1 + $index * ($y2 - $y1) / $count}]
+        set high [expr {$index == $count - 1 ? $y2 : $y1 + ($index + 1) * ($y2 - $y1) / $count}]
+        lappend rewritten [format "%sRECT  %s %.3f %s %.3f ;" $indent $x1 $low $x2 $high]
+        incr segments
+      }
     }
     continue
+  }
+
+  # OBSTRUCTIONS
+  # Each obstruction is clipped to the die, so that none covers a notch or reaches past
+  # the outline, and none is written on an open layer.
+  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    set skip_layer [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest}]
+    if {$skip_layer} {
+      incr clipped
+      continue
+    }
+  }
+  if {$in_obs && $skip_layer && [regexp {^\s*RECT} $line]} {
+    continue
+  }
+  if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+    set inside 0
+    foreach die_rect $die_rects {
+      lassign $die_rect left bottom right top_edge
+      if {$x1 >= $left && $y1 >= $bottom && $x2 <= $right && $y2 <= $top_edge} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      foreach die_rect $die_rects {
+        lassign $die_rect left bottom right top_edge
+        set piece [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top_edge)}]]
+        lassign $piece px1 py1 px2 py2
+        if {$px2 > $px1 && $py2 > $py1} {
+          lappend rewritten [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+        }
+      }
+      incr clipped
+      continue
+    }
   }
   lappend rewritten $line
 }
@@ -58,4 +186,6 @@ set channel [open $lef w]
 puts -nonewline $channel [join $rewritten \n]
 close $channel
 puts "ABSTRACT: supply pins written as $segments segments"
-
+if {$clipped} {
+  puts "ABSTRACT: $clipped obstructions clipped to the die or dropped above [[$tech findRoutingLayer $highest] getName]"
+}
