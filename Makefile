@@ -276,7 +276,7 @@ case-ir_sum_drop:
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
-OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop case-handoff_empty_view
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
@@ -286,6 +286,9 @@ signoff:
 # TOP LEVEL
 # The top's own rules come after the stage chain that they call.
 include flow/idp_top/top.mk
+
+# Views for the chip, of both levels.
+include flow/handoff.mk
 
 FORCE:
 
@@ -304,7 +307,7 @@ function-idp_top:
 	signoff run signoff/idp_top.toml --only lock,design,bench,coverage,mutants
 
 CI_STEPS := function-idp_top function-idp_part ci-idp_part equiv-idp_part early-idp_part \
-  targets-idp_part cases early-idp_top targets-idp_top top-cases
+  targets-idp_part cases early-idp_top targets-idp_top top-cases case-handoff_empty_view
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)

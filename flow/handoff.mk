@@ -1,0 +1,90 @@
+# HAND-OFF VIEWS
+# make handoff gathers the views that the chip takes of each level into build/handoff/,
+# with MANIFEST.rst and FIGURES.rst beside them. A view that is missing or empty fails it.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := idp_part idp_top
+
+# EXTRACTION CORNERS
+# One SPEF for each model of the kit's extraction rules, extracted as sign-off does it.
+# The rules hold one model, which sign-off takes for SS, TT and FF alike.
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+EXTRACTION_MODELS := $(shell sed -n 's/^DensityModel \([0-9][0-9]*\)$$/\1/p' $(EXTRACTION_RULES))
+
+# VIRUS ACTIVITY
+# Each level's activity under the power virus comes from a target of its own. Name that
+# target here once it exists, and the files it writes below if they lie elsewhere.
+VIRUS_ACTIVITY_TARGET :=
+VIRUS_ACTIVITY_idp_part := $(BUILD)/idp_part/virus.saif
+VIRUS_ACTIVITY_idp_top := $(BUILD)/idp_top/virus.saif
+
+# $(call handoff_views,level) lists LEVEL|VIEW|TARGET|SOURCE|NAME for each view.
+handoff_views = \
+  $(1)|gds|gds-$(1)|$(BUILD)/$(1)/$(call final_stage,$(1)).gds|$(1).gds \
+  $(1)|lef|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1).lef|$(1).lef \
+  $(foreach corner,ss tt ff,$(1)|lib_$(corner)|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1)_$(corner).lib|$(1)_$(corner).lib) \
+  $(1)|netlist|$(call final_stage,$(1))-$(1)|$(BUILD)/$(1)/$(call final_stage,$(1)).v|$(1).v \
+  $(foreach model,$(EXTRACTION_MODELS),$(1)|spef_rc$(model)|extract-$(1)|$(BUILD)/$(1)/views/$(1)_rc$(model).spef|$(1)_rc$(model).spef) \
+  $(foreach sdc,$($(1)_MODE_SDC),$(1)|sdc_$(basename $(notdir $(sdc)))|source|$(sdc)|$(1)_$(notdir $(sdc))) \
+  $(foreach net,vdd vss,$(1)|ir_$(net)|ir-maps-$(1)|$(BUILD)/$(1)/views/$(1)_$(net).png|$(1)_ir_$(net).png) \
+  $(1)|activity|$(or $(VIRUS_ACTIVITY_TARGET),none)|$(VIRUS_ACTIVITY_$(1))|$(1)_$(notdir $(VIRUS_ACTIVITY_$(1)))
+
+handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) extract-$(1) ir-maps-$(1)
+
+define handoff_rules
+extract-$(1): $(foreach model,$(EXTRACTION_MODELS),$(BUILD)/$(1)/views/$(1)_rc$(model).spef)
+
+$(BUILD)/$(1)/views/$(1)_rc%.spef: $(BUILD)/$(1)/$(call final_stage,$(1)).odb flow/lib/extract.tcl $(EXTRACTION_RULES)
+	@echo "$(1): SPEF of extraction model $$*"
+	@mkdir -p $$(@D)
+	@$$(call logged,$(1),extract_rc$$*,$$(call block_env,$(1)) DEF_FILE=$(BUILD)/$(1)/$(call final_stage,$(1)).def \
+	  SPEF_FILE=$$@ EXTRACTION_RULES=$(EXTRACTION_RULES) EXTRACTION_MODEL=$$* \
+	  openroad -exit -no_splash -threads $$(THREADS) flow/lib/extract.tcl)
+	@grep -h '^EXTRACTION:' $(BUILD)/$(1)/logs/extract_rc$$*.log
+
+# The maps are drawn from the voltages of the level's last sign-off run.
+ir-maps-$(1): $(BUILD)/$(1)/views/$(1)_vdd.png $(BUILD)/$(1)/views/$(1)_vss.png
+
+$(BUILD)/$(1)/views/$(1)_vdd.png: $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv scripts/ir_map.py
+	@mkdir -p $$(@D)
+	@$$(call logged,$(1),ir_map_vdd,python3 scripts/ir_map.py $$< VDD $$@)
+	@head -1 $(BUILD)/$(1)/logs/ir_map_vdd.log
+
+$(BUILD)/$(1)/views/$(1)_vss.png: $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv scripts/ir_map.py
+	@mkdir -p $$(@D)
+	@$$(call logged,$(1),ir_map_vss,python3 scripts/ir_map.py $$< VSS $$@)
+	@head -1 $(BUILD)/$(1)/logs/ir_map_vss.log
+
+.PHONY: extract-$(1) ir-maps-$(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(BUILD)/signoff/%/ir/VDD.voltage.csv $(BUILD)/signoff/%/ir/VSS.voltage.csv:
+	@echo "$*: no sign-off voltages in $(BUILD)/signoff/$*/ir; make signoff-$* writes them"
+	@exit 1
+
+# Every view is built that can be, and then all are gathered, so that one missing view
+# does not hide another.
+HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+
+handoff:
+	@status=0; \
+	$(if $(EXTRACTION_MODELS),,echo "handoff: no extraction model in $(EXTRACTION_RULES)"; status=1;) \
+	$(MAKE) --no-print-directory -k $(foreach level,$(HANDOFF_LEVELS),$(call handoff_goals,$(level))) \
+	  $(VIRUS_ACTIVITY_TARGET) || status=1; \
+	python3 scripts/handoff.py --out $(HANDOFF) --build $(BUILD) --commit "$$(git describe --always --dirty)" \
+	  $(foreach view,$(HANDOFF_VIEWS),'$(view)') || status=1; \
+	exit $$status
+
+.PHONY: handoff
+
+# CHECK CASE
+# An empty view must stop the hand-off.
+case-handoff_empty_view:
+	@tests/cases/handoff_empty_view/plant.sh $(CASE_BUILD)/handoff_empty_view
+	@tests/cases/expect_failure.sh tests/cases/handoff_empty_view $(CASE_BUILD)/handoff_empty_view/log \
+	  python3 scripts/handoff.py --out $(CASE_BUILD)/handoff_empty_view/handoff --build $(BUILD) --commit case \
+	  'idp_part|sdc_func|source|constraints/idp_part/func.sdc|idp_part_func.sdc' \
+	  'idp_part|lib_ss|abstract-idp_part|$(CASE_BUILD)/handoff_empty_view/idp_part_ss.lib|idp_part_ss.lib'
+
+.PHONY: case-handoff_empty_view
