@@ -288,10 +288,18 @@ for level in sorted({view["level"] for view in views}):
         if volts:
             text += f", {power / volts:.0f} mA a rail at {volts:.2f} V"
         add("power, virus window", text)
-    drops = [item["text"].split(" (")[0] for item in report.get("checks", {}).get("ir", {}).get("items", [])
-             if item["name"].startswith("drop/")]
+    drops = []
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        found = re.match(r"([\d.]+) % .*?, ([\d.]+) mV", item["text"])
+        if item["name"].startswith("drop/") and found:
+            drops.append(f"{item['name'][5:]} {float(found.group(1)):.2f}% ({found.group(2)} mV)")
     if drops:
-        add("static IR", ", ".join(f"{net} {drop}" for net, drop in zip(("VDD", "VSS"), drops)))
+        add("static IR, virus window", ", ".join(drops))
+    for clock in ("clk", "pclk"):
+        arrivals = [f"{1000 * result[key]:.0f} ps at {corner}" for corner in ("SS", "TT", "FF")
+                    for key in [f"clock_arrival_{clock}_func_{corner}_ns"] if key in result]
+        if arrivals:
+            add(f"mean arrival of {clock}", ", ".join(arrivals))
     # Only the notes that say what a deck left out are kept.
     for check, keys in (("drc", ("windows", "black boxes")), ("lvs", ("no LVS deck", "not checked inside"))):
         entry = report.get("checks", {}).get(check)
