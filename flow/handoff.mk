@@ -28,6 +28,9 @@ handoff_views = \
   $(foreach net,vdd vss,$(1)|ir_$(net)|ir-maps-$(1)|$(BUILD)/$(1)/views/$(1)_$(net).png|$(1)_ir_$(net).png) \
   $(1)|activity|$(or $(VIRUS_ACTIVITY_TARGET),none)|$(VIRUS_ACTIVITY_$(1))|$(1)_$(notdir $(VIRUS_ACTIVITY_$(1)))
 
+IR_MAP_PITCH_idp_part := 0.5
+IR_MAP_PITCH_idp_top := 1.0
+
 handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) extract-$(1) ir-maps-$(1)
 
 define handoff_rules
@@ -41,17 +44,18 @@ $(BUILD)/$(1)/views/$(1)_rc%.spef: $(BUILD)/$(1)/$(call final_stage,$(1)).odb fl
 	  openroad -exit -no_splash -threads $$(THREADS) flow/lib/extract.tcl)
 	@grep -h '^EXTRACTION:' $(BUILD)/$(1)/logs/extract_rc$$*.log
 
-# The maps are drawn from the voltages of the level's last sign-off run.
+# The maps are drawn from the voltages of the level's last sign-off run, at the scale of
+# the maps under doc/images/ir.
 ir-maps-$(1): $(BUILD)/$(1)/views/$(1)_vdd.png $(BUILD)/$(1)/views/$(1)_vss.png
 
-$(BUILD)/$(1)/views/$(1)_vdd.png: $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv scripts/ir_map.py
+$(BUILD)/$(1)/views/$(1)_vdd.png: $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv scripts/ir_map.py flow/handoff.mk
 	@mkdir -p $$(@D)
-	@$$(call logged,$(1),ir_map_vdd,python3 scripts/ir_map.py $$< VDD $$@)
+	@$$(call logged,$(1),ir_map_vdd,python3 scripts/ir_map.py $$< VDD $$@ --pitch $$(IR_MAP_PITCH_$(1)))
 	@head -1 $(BUILD)/$(1)/logs/ir_map_vdd.log
 
-$(BUILD)/$(1)/views/$(1)_vss.png: $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv scripts/ir_map.py
+$(BUILD)/$(1)/views/$(1)_vss.png: $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv scripts/ir_map.py flow/handoff.mk
 	@mkdir -p $$(@D)
-	@$$(call logged,$(1),ir_map_vss,python3 scripts/ir_map.py $$< VSS $$@)
+	@$$(call logged,$(1),ir_map_vss,python3 scripts/ir_map.py $$< VSS $$@ --pitch $$(IR_MAP_PITCH_$(1)))
 	@head -1 $(BUILD)/$(1)/logs/ir_map_vss.log
 
 .PHONY: extract-$(1) ir-maps-$(1)
