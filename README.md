@@ -78,6 +78,8 @@ steps passed and failed.
 | `make place-idp_part`, `make place-idp_top` | a level to detailed placement |
 | `make views-idp_part` | routed partition, its abstract (LEF), timing models (SS, TT, FF), GDS, SPEF, picture |
 | `make views-idp_top` | routed top on the partition's views, timing of both modes, merged GDS, picture |
+| `make abstract-idp_top` | the top's abstract (LEF) and timing models (SS, TT, FF), for a chip that places it |
+| `make handoff` | views of both levels for the chip in `build/handoff/`, with a manifest and a table of figures |
 | `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
