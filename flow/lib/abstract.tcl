@@ -75,6 +75,83 @@ foreach bottom [lrange $levels 0 end-1] top_edge [lrange $levels 1 end] {
   }
 }
 
+# PIN ACCESS
+# A pin that stands just inside the outline, as those on the notch's edges do, gets a gap
+# in the obstruction of its layer from the outline to the pin, one spacing wider on each
+# side, so that the level above can reach it from outside.
+set reach [dbu 0.2]
+set die_sides {}
+foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
+  lassign $point x1 y1
+  lassign $next x2 y2
+  if {$x1 == $x2} {
+    lappend die_sides [list x $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+  } else {
+    lappend die_sides [list y $y1 [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+  }
+}
+set holes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set space [$layer getSpacing]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      foreach side $die_sides {
+        lassign $side axis at low high
+        set hole {}
+        if {$axis eq "x" && $y1 >= $low && $y2 <= $high} {
+          if {$at > $x2 && $at - $x2 <= $reach} {
+            set hole [list $x1 [expr {$y1 - $space}] $at [expr {$y2 + $space}]]
+          } elseif {$at < $x1 && $x1 - $at <= $reach} {
+            set hole [list $at [expr {$y1 - $space}] $x2 [expr {$y2 + $space}]]
+          }
+        } elseif {$axis eq "y" && $x1 >= $low && $x2 <= $high} {
+          if {$at > $y2 && $at - $y2 <= $reach} {
+            set hole [list [expr {$x1 - $space}] $y1 [expr {$x2 + $space}] $at]
+          } elseif {$at < $y1 && $y1 - $at <= $reach} {
+            set hole [list [expr {$x1 - $space}] $at [expr {$x2 + $space}] $y2]
+          }
+        }
+        if {[llength $hole]} {
+          dict lappend holes [$layer getName] [lmap value $hole {microns $value}]
+        }
+      }
+    }
+  }
+}
+
+proc cut_holes {rects holes} {
+  foreach hole $holes {
+    lassign $hole hx1 hy1 hx2 hy2
+    set kept {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+        lappend kept $rect
+        continue
+      }
+      if {$hx1 > $x1} {
+        lappend kept [list $x1 $y1 $hx1 $y2]
+      }
+      if {$hx2 < $x2} {
+        lappend kept [list $hx2 $y1 $x2 $y2]
+      }
+      set left [expr {max($x1, $hx1)}]
+      set right [expr {min($x2, $hx2)}]
+      if {$hy1 > $y1} {
+        lappend kept [list $left $y1 $right $hy1]
+      }
+      if {$hy2 < $y2} {
+        lappend kept [list $left $hy2 $right $y2]
+      }
+    }
+    set rects $kept
+  }
+  return $rects
+}
+
 # Routing layers above the highest one that holds a pin or a supply strap stay open.
 set highest 0
 foreach bterm [$block getBTerms] {
@@ -157,21 +234,27 @@ foreach line $lines {
     continue
   }
   if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-    set inside 0
+    set pieces {}
     foreach die_rect $die_rects {
       lassign $die_rect left bottom right top_edge
-      if {$x1 >= $left && $y1 >= $bottom && $x2 <= $right && $y2 <= $top_edge} {
-        set inside 1
+      set piece [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top_edge)}]]
+      lassign $piece px1 py1 px2 py2
+      if {$px2 > $px1 && $py2 > $py1} {
+        lappend pieces $piece
       }
     }
-    if {!$inside} {
-      foreach die_rect $die_rects {
-        lassign $die_rect left bottom right top_edge
-        set piece [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top_edge)}]]
-        lassign $piece px1 py1 px2 py2
-        if {$px2 > $px1 && $py2 > $py1} {
-          lappend rewritten [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
-        }
+    if {[dict exists $holes $layer_name]} {
+      set pieces [cut_holes $pieces [dict get $holes $layer_name]]
+    }
+    set unchanged [expr {[llength $pieces] == 1}]
+    foreach value [lindex $pieces 0] original [list $x1 $y1 $x2 $y2] {
+      if {$value != $original} {
+        set unchanged 0
+      }
+    }
+    if {!$unchanged} {
+      foreach piece $pieces {
+        lappend rewritten [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
       }
       incr clipped
       continue
@@ -187,5 +270,6 @@ puts -nonewline $channel [join $rewritten \n]
 close $channel
 puts "ABSTRACT: supply pins written as $segments segments"
 if {$clipped} {
-  puts "ABSTRACT: $clipped obstructions clipped to the die or dropped above [[$tech findRoutingLayer $highest] getName]"
+  puts "ABSTRACT: $clipped obstructions clipped to the die or dropped above [[$tech findRoutingLayer $highest] getName],\
+    [llength [concat {*}[dict values $holes]]] gaps to pins inside the outline"
 }
