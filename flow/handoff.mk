@@ -23,6 +23,7 @@ handoff_views = \
   $(1)|lef|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1).lef|$(1).lef \
   $(foreach corner,ss tt ff,$(1)|lib_$(corner)|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1)_$(corner).lib|$(1)_$(corner).lib) \
   $(1)|netlist|$(call final_stage,$(1))-$(1)|$(BUILD)/$(1)/$(call final_stage,$(1)).v|$(1).v \
+  $(1)|scan_chains|place-$(1)|$(BUILD)/$(1)/reports/detail_place.chains|$(1)_scan_chains.txt \
   $(foreach model,$(EXTRACTION_MODELS),$(1)|spef_rc$(model)|extract-$(1)|$(BUILD)/$(1)/views/$(1)_rc$(model).spef|$(1)_rc$(model).spef) \
   $(foreach sdc,$($(1)_MODE_SDC),$(1)|sdc_$(basename $(notdir $(sdc)))|source|$(sdc)|$(1)_$(notdir $(sdc))) \
   $(foreach net,vdd vss,$(1)|ir_$(net)|ir-maps-$(1)|$(BUILD)/$(1)/views/$(1)_$(net).png|$(1)_ir_$(net).png) \
@@ -31,7 +32,7 @@ handoff_views = \
 IR_MAP_PITCH_idp_part := 0.5
 IR_MAP_PITCH_idp_top := 1.0
 
-handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) extract-$(1) ir-maps-$(1)
+handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) place-$(1) extract-$(1) ir-maps-$(1)
 
 define handoff_rules
 extract-$(1): $(foreach model,$(EXTRACTION_MODELS),$(BUILD)/$(1)/views/$(1)_rc$(model).spef)

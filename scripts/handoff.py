@@ -245,9 +245,32 @@ for level in sorted({view["level"] for view in views}):
     chains = os.path.join(args.build, level, "reports", "detail_place.chains")
     if os.path.isfile(chains):
         with open(chains) as handle:
-            lengths = [int(line.split()[1]) for line in handle if re.match(r"\d+ \d+ ", line)]
-        if lengths:
-            add("scan chains", f"{len(lengths)}, {min(lengths)} to {max(lengths)} flops")
+            rows = [line.split() for line in handle if re.match(r"\d+ \d+ [01] ", line)]
+        if rows:
+            lengths = [int(row[1]) for row in rows]
+            inverted = ", ".join(row[0] for row in rows if row[2] == "1") or "none"
+            add("scan chains", f"{len(rows)}, {min(lengths)} to {max(lengths)} flops, inverted {inverted}")
+
+    # Hardened blocks of the other levels, as placed in this one.
+    orientations = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270",
+                    "FW": "MXR90", "FE": "MYR90"}
+    blocks = []
+    levels = {view["level"] for view in views} - {level}
+    with open(os.path.join(args.build, level, "finish.def")) as handle:
+        units = 1000
+        for line in handle:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;", line)
+            if found and found.group(2) in levels:
+                name, master, x, y, orient = found.groups()
+                blocks.append((name, f"{master} at ({int(x) / units:.3f}, {int(y) / units:.3f}) "
+                               f"{orientations.get(orient, orient)}"))
+            if line.startswith("END COMPONENTS"):
+                break
+    for name, text in sorted(blocks):
+        add(name, text)
 
     bumps = os.path.join("signoff", f"{level}.bumps.toml")
     if os.path.isfile(bumps):
