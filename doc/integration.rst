@@ -1,0 +1,251 @@
+Bormio-IDP integration
+======================
+
+``idp_top`` is placed on the chip as one hard block. Its die is an L around the NIC's
+notch. The L holds the top's own logic and six SRAMs, and four copies of the hardened
+partition ``idp_part`` (``u_part0`` to ``u_part3``), which the top's views already
+contain. The chip reaches the block through its signal pins on the west, south and notch
+edges and feeds it through bumps on its M9 straps. This note is written for the team that
+places it.
+
+Figures
+-------
+
+Every figure that follows the layout stands in this table and nowhere else in the note.
+They hold for the frozen outline of the plan (Floorplan). After an outline change,
+``make signoff`` and then ``make handoff`` print the new values in the same form
+(``build/handoff/FIGURES.rst``), and a new run record replaces the runs named here.
+
+===============================  =========================================================  ==============================
+figure                           value                                                      run
+===============================  =========================================================  ==============================
+top die                          L in 368.928 x 403.920 um, notch from (190.080, 207.900)   ``runs/handoff_1.rst``
+                                 to the northeast corner
+partition die                    178.848 x 92.070 um                                        ``runs/handoff_1.rst``
+u_part0, u_part1                 (0.000, 311.850) MX, (0.000, 207.900) R0                   ``runs/handoff_1.rst``
+u_part2, u_part3                 (190.080, 115.830) MX, (190.080, 11.880) R0                ``runs/handoff_1.rst``
+signal pins                      425 west, 291 south, 302 notch west, 302 notch south       ``runs/handoff_1.rst``
+supply pins                      M9 straps, 4,143 rectangles a net                          ``runs/handoff_1.rst``
+bumps                            22 VDD and 22 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_1.rst``
+power, virus window (TT)         369.1 mW for the top with its partitions, 73.9 mW          ``runs/idp_top_signoff_3.rst``
+                                 a partition
+current a rail at 0.70 V         527 mA, about 24 mA a bump                                 ``runs/handoff_1.rst``
+static IR, virus window          top 1.40% VDD and 1.45% VSS, partition 0.39% and 0.41%     ``runs/handoff_1.rst``
+IR of both levels, 1.25 x virus  1.17% VDD and 1.13% VSS at the worst partition             ``runs/idp_top_signoff_3.rst``
+mean arrival of ``clk``          431 ps SS, 309 ps TT, 240 ps FF                            ``runs/handoff_1.rst``
+mean arrival of ``pclk``         151 ps SS, 109 ps TT, 85 ps FF                             ``runs/handoff_1.rst``
+slack, func                      setup +43.1 ps at SS, hold +8.5 ps at FF                   ``runs/idp_top_signoff_3.rst``
+scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_1.rst``
+scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_1.rst``
+wire, SPEF                       top 36,834 nets of 90.32 pF, partition 34,787 of 40.11 pF  ``runs/handoff_1.rst``
+DRC sample, top                  304 of the die's 1,517 windows                             ``runs/handoff_1.rst``
+===============================  =========================================================  ==============================
+
+Views
+-----
+
+``make handoff`` writes the views of both levels under ``build/handoff/idp_top`` and
+``build/handoff/idp_part``, with ``MANIFEST.rst`` (file, make target, SHA-256, commit) and
+``FIGURES.rst``. It fails when a view is missing or empty.
+
+===================  ======================================  ==================================================
+view                 file                                    notes
+===================  ======================================  ==================================================
+GDS                  ``idp_top.gds``                         the partitions' GDS merged in, SRAM cells empty
+abstract             ``idp_top.lef``                         see Outline and Power
+timing models        ``idp_top_ss.lib``, ``_tt``, ``_ff``    mode ``func``, one session a corner
+netlist              ``idp_top.v``                           final, ``idp_part`` as a cell
+scan chains          ``idp_top_scan_chains.txt``             length, inversion, first and last flop a chain
+parasitics           ``idp_top_rc0.spef``                    the kit's one extraction model, for SS, TT and FF
+constraints          ``idp_top_func.sdc``, ``_shift.sdc``    one file a mode
+IR maps              ``idp_top_ir_vdd.png``, ``_vss.png``    static drop at virus power
+virus activity       ``idp_top_virus.saif``                  not made yet, see Estimates
+===================  ======================================  ==================================================
+
+The partition has the same set. Its views serve hierarchical timing and IR inside the
+top, and the chip needs only the top's.
+
+The SPEF is extracted as sign-off extracts it, with the kit's via resistances, and the
+top's equals sign-off's file but for its date line. The timing models were written from the flow's own
+extraction, which reads 6 to 9% more wire capacitance. The SDC files source the sign-off
+helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which references each port budget
+to the register whose clock arrival lies nearest the mean.
+
+Outline
+-------
+
+The die is the L of the table. The NIC takes the notch, in which the top has no cell,
+wire or strap on any layer. The northwest arm holds ``u_part0`` (north, MX) and
+``u_part1`` (south, R0), and the southeast arm, under the notch, holds ``u_part2``
+(north, MX) and ``u_part3`` (south, R0). Their origins are in the table.
+
+The abstract's obstructions cover the L on M1 to M9 and on the base layers, clipped to
+the die, so the notch is open on every layer and the chip may route and place there.
+Pad stays open over the whole block for the bumps. The pins on the notch's edges end
+0.1 um inside the die, because the top's router marks shapes that touch the notch, so
+the abstract leaves a gap in the obstruction from the edge to each of them, one spacing
+wider on each side. The chip's wire enters the top's outline by 0.1 um there.
+
+Pins and layers
+---------------
+
+===========  =====================================================  ======  ============================
+edge         ports                                                  layers  extent
+===========  =====================================================  ======  ============================
+west         ``ids_*``, ``apb_*``, ``scan_*``, ``clk``, ``rst_n``,  M4, M6  from 2 um above the south
+             ``pclk``, ``presetn``, ``test_mode``                           edge to 2 um below the notch's height
+south        ``inv_*``                                              M5, M7  from 2 um to 12 um short of
+                                                                            the notch
+notch west   ``snd0_*`` above the spine between u_part0 and         M4, M6  slots of 384 nm
+             u_part1, ``snd1_*`` below it
+notch south  ``snd2_*`` and ``snd3_*``, interleaved, over u_part2   M7      every other track
+north, east  none
+===========  =====================================================  ======  ============================
+
+Inside the L the top routes signals on M2 to M7 and its clock on M4 to M7. The
+partitions own M1 to M6 under their outlines, where the top crosses them on M7 alone.
+M8 and M9 carry power only. Nothing over the L is free for the chip's signals, while
+the notch is free on every layer.
+
+The supply straps, a VDD and VSS pair a pitch:
+
+=====  ========  =========  ==========================================
+layer  width     pitch      notes
+=====  ========  =========  ==========================================
+M5     0.12 um   5.4 um     stops at the partitions
+M6     0.288 um  5.4 um     stops at the partitions
+M7     0.544 um  5.4 um     joins the partitions' M6 straps
+M8     1.4 um    5.0 um     power only
+M9     1.4 um    5.0 um     power only, the block's supply pins
+=====  ========  =========  ==========================================
+
+Power
+-----
+
+Bumps stand on a 50 um grid offset 25 um from the die origin, VDD where the column and
+row numbers add to an even number and VSS elsewhere. A bump is kept where its whole
+16 um pad lies on the L, and each pad covers three M9 straps of its net. The chip's bump
+map over the block must keep these sites and nets.
+
+The abstract gives the M9 straps themselves as the supply pins, cut along their length
+into segments of at most 5.4 um, so that a chip-level drop analysis, which feeds a
+block's current into the middle of each pin rectangle, spreads it along every strap.
+
+The current of each rail is the virus power over the supply (0.70 V in the drop
+analysis). The analysis reports no current a bump, so the figure a bump in the table
+assumes an even share. Each level's static drop is held to its share of the 3% budget
+at 1.25 times virus power (0.8% for a partition and 1.6% for the top at virus power,
+as the plan derives under Power).
+
+Clocks and resets
+-----------------
+
+=============  =============================================  ================================================
+port           func                                           shift
+=============  =============================================  ================================================
+``clk``        core clock of both levels, 1.0 ns              10 ns, also clocks the APB side
+``pclk``       APB clock, 10 ns, asynchronous to ``clk``      deselected by the clock mux, needs no clock
+``rst_n``      core reset, asserted asynchronously, released  reaches the core directly and is timed as data
+               through a two-stage synchronizer on ``clk``
+``presetn``    APB reset, asserted asynchronously, released   reaches the APB side directly
+               through its own synchronizer on ``pclk``
+``scan_en``    held at 0                                      held at 1
+``test_mode``  held at 0                                      held at 1
+=============  =============================================  ================================================
+
+In ``test_mode`` the clock mux (``idp_clock_mux``) hands the APB side ``clk``, so every
+chain shifts on the core tree. Paths between ``clk`` and ``pclk`` pass a two-stage
+synchronizer or a held handshake and are bounded at 2 ns, as are paths from both resets.
+The partitions take both their clock and their reset from the top.
+
+The mean arrival of ``clk`` at the top's registers is in the table. The partitions'
+registers lie further down, behind each partition's own tree. The timing models include this
+insertion delay, so the chip balances its clock at the block's ``clk`` pin by the models
+rather than by the SDC.
+
+Port budgets
+------------
+
+Budgets are outside delays, taken from the mean clock arrival at the top's registers.
+Minimum delays are 0 throughout. Every input is driven by BUFx4_ASAP7_75t_L and every
+output loaded with 5 fF. Uncertainty is 30 ps for setup and 10 ps for hold, and every
+cell and net delay carries a 5% derate, 10% on the SRAMs.
+
+=====================================================  ========  ==========  =====
+ports                                                  clock     func        shift
+=====================================================  ========  ==========  =====
+``ids_tdata``, ``ids_tvalid``, ``ids_tready``          ``clk``   450 ps      2 ns
+``snd0_*`` to ``snd3_*``                               ``clk``   400 ps      2 ns
+``inv_*``                                              ``clk``   500 ps      2 ns
+``apb_*``                                              ``pclk``  4 ns        2 ns
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  ``clk``   200 ps      2 ns
+``rst_n``, ``presetn``                                 own       0, bounded  2 ns
+                                                                 at 2 ns
+=====================================================  ========  ==========  =====
+
+In ``shift`` every port, ``pclk`` and the resets included, has a fifth of the 10 ns
+period on ``clk``.
+
+Scan
+----
+
+The top has 40 chains, all shifted with ``scan_en`` and ``test_mode`` at 1 and ``clk`` at
+10 ns. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=================  ====================================================
+chains             registers of
+=================  ====================================================
+0 to 7             the top
+8 + 8p to 15 + 8p  partition ``p``, its chain ``j`` as chain 8 + 8p + j
+=================  ====================================================
+
+The kit's scan flop has only an inverted output, so the chains that the figures table
+names as inverted return the shifted data inverted. Each chain's length, inversion and end flops stand in the
+hand-off's chain reports, and ``make scan-shift`` shifts every chain through the final
+netlists. Ten registers of the top stay off the chains: the stages of the four reset
+synchronizers, ``ids_tready`` and ``inv_tvalid``. Outside shift mode ``scan_out`` follows
+the last register of its chain and may be unknown after a reset.
+
+BIST
+----
+
+BIST runs a March C- test of all 38 macros and is started and read over APB. Every APB
+access takes at least four ``pclk`` cycles.
+
+====  ====================================  ======================================================
+step  access                                meaning
+====  ====================================  ======================================================
+1     read ``STATUS`` (0x00C)               ``idle`` (bit 0) must be 1
+2     write 1 to ``BIST_CTRL`` (0x040)      starts the test, ``ids_tready`` low until it ends
+3     read ``STATUS`` until bit 1 is 0      ``bist_busy`` falls at the end
+4     read ``BIST_STATUS`` (0x044)          ``done`` (bit 0), ``fail`` (bit 1), ``refused`` (bit 2)
+5     read ``BIST_FAIL_TOP`` (0x048) and    on a fail, the failing macros: staging SRAMs in bits
+      ``BIST_FAIL_PART`` (0x04C)            1:0 and inverse banks in 5:2 of the first, dedup
+                                            tables and send buffers of partition ``p`` in bits
+                                            ``8p+3:8p`` and ``8p+7:8p+4`` of the second
+====  ====================================  ======================================================
+
+A start while the unit is not idle sets ``refused`` and changes nothing else. BIST leaves
+the macros' contents undefined, which the next batch does not depend on. The interface
+note gives the registers in full (Registers).
+
+Estimates
+---------
+
+- The SRAM and register-file views of the kit are typical only. Every path through a
+  macro is timed from that one view, with a 10% derate, and is an estimate at SS and FF.
+- Macro power is the specification's figure at an access every cycle (8 mW for a
+  256 x 256 SRAM, 3 mW for a 256 x 64 SRAM, 3 mW for a 128 x 64 register file and
+  2 mW for a 64 x 64 register file). The power, the current a rail and the IR drop rest
+  on these figures.
+- The activity of the power figures comes from a run without cell delays, so glitch
+  power is left out. The virus activity view has no target yet, and ``make handoff``
+  fails until ``VIRUS_ACTIVITY_TARGET`` in ``flow/handoff.mk`` names one.
+- DRC ran on a sample of windows (see the table), and markers in rules that stock
+  blocks break too are not judged. The SRAMs have no
+  layout in the kit and stand as black boxes in the GDS.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
+  extracted no device, and traced the partitions only to their pins. The kit has no
+  antenna rules either.
+- The timing models were made from the flow's extraction, the SPEF from sign-off's. The
+  two differ by the 6 to 9% of wire capacitance noted under Views.
