@@ -346,7 +346,7 @@ with open(os.path.join(args.out, "FIGURES.rst"), "w") as handle:
 if faults:
     for fault in faults:
         print(f"handoff: {fault}")
-    print(f"handoff: {len(faults)} views missing or empty, no manifest written")
+    print(f"handoff: {len(faults)} views or figures missing or empty, no manifest written")
     sys.exit(1)
 
 with open(manifest, "w") as handle:
