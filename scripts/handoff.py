@@ -235,7 +235,10 @@ for level in sorted({view["level"] for view in views}):
                 add(f"{name} pin", f"{len(pins[name]['rects'])} rectangles on {', '.join(layers)}")
         routing = [layer for layer in obstructions if re.fullmatch(r"M\d+|Pad", layer)]
         covered = sum((r[2] - r[0]) * (r[3] - r[1]) for r in obstructions.get("M1", []))
-        add("obstructions", f"{layer_range(routing)}, {covered:.0f} um2 on M1")
+        rects = [r for layer in obstructions.values() for r in layer]
+        past = max([0.0] + [max(min(xs) - r[0], min(ys) - r[1], r[2] - max(xs), r[3] - max(ys)) for r in rects])
+        add("obstructions", f"{layer_range(routing)}, {covered:.0f} um2 on M1, up to {1000 * past:.0f} nm "
+            "past the outline")
 
     for view in sorted(level_views.values(), key=lambda v: v["view"]):
         if view["view"].startswith("spef"):

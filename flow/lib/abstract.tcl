@@ -50,8 +50,10 @@ if {[env_list ABSTRACT_SUPPLY_LAYER] ne ""} {
 set lef [file join $::env(ABSTRACT_DIR) $top.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
-# DIE RECTANGLES
-# The die polygon cut into horizontal slabs, in um: one for a rectangle, two for an L.
+# NOTCHES
+# The parts of the die's bounding box that are not die, in um, each reaching 1 um past the
+# box where it meets the box's edge, since the obstructions stand a few nm past the
+# outline where the grid's vias do. None for a rectangle, one for an L.
 set die_points [[$block getDieAreaPolygon] getPoints]
 set die_edges {}
 foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
@@ -61,7 +63,8 @@ foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_p
     lappend die_edges [list $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
   }
 }
-set die_rects {}
+set die_box [$block getDieArea]
+set notches {}
 set levels [lsort -integer -unique [lmap point $die_points {lindex $point 1}]]
 foreach bottom [lrange $levels 0 end-1] top_edge [lrange $levels 1 end] {
   set middle [expr {($bottom + $top_edge) / 2.0}]
@@ -70,8 +73,23 @@ foreach bottom [lrange $levels 0 end-1] top_edge [lrange $levels 1 end] {
     if {$middle < $low || $middle > $high} continue
     set x
   }]]
-  foreach {left right} $crossings {
-    lappend die_rects [list [microns $left] [microns $bottom] [microns $right] [microns $top_edge]]
+  set gaps [concat [$die_box xMin] $crossings [$die_box xMax]]
+  foreach {left right} $gaps {
+    if {$right <= $left} continue
+    set notch [list [microns $left] [microns $bottom] [microns $right] [microns $top_edge]]
+    if {$left == [$die_box xMin]} {
+      lset notch 0 [expr {[lindex $notch 0] - 1.0}]
+    }
+    if {$right == [$die_box xMax]} {
+      lset notch 2 [expr {[lindex $notch 2] + 1.0}]
+    }
+    if {$bottom == [$die_box yMin]} {
+      lset notch 1 [expr {[lindex $notch 1] - 1.0}]
+    }
+    if {$top_edge == [$die_box yMax]} {
+      lset notch 3 [expr {[lindex $notch 3] + 1.0}]
+    }
+    lappend notches $notch
   }
 }
 
@@ -220,8 +238,7 @@ foreach line $lines {
   }
 
   # OBSTRUCTIONS
-  # Each obstruction is clipped to the die, so that none covers a notch or reaches past
-  # the outline, and none is written on an open layer.
+  # No obstruction covers a notch, and none is written on an open layer.
   if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
     set layer [$tech findLayer $layer_name]
     set skip_layer [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest}]
@@ -234,15 +251,7 @@ foreach line $lines {
     continue
   }
   if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-    set pieces {}
-    foreach die_rect $die_rects {
-      lassign $die_rect left bottom right top_edge
-      set piece [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top_edge)}]]
-      lassign $piece px1 py1 px2 py2
-      if {$px2 > $px1 && $py2 > $py1} {
-        lappend pieces $piece
-      }
-    }
+    set pieces [cut_holes [list [list $x1 $y1 $x2 $y2]] $notches]
     if {[dict exists $holes $layer_name]} {
       set pieces [cut_holes $pieces [dict get $holes $layer_name]]
     }
@@ -270,6 +279,6 @@ puts -nonewline $channel [join $rewritten \n]
 close $channel
 puts "ABSTRACT: supply pins written as $segments segments"
 if {$clipped} {
-  puts "ABSTRACT: $clipped obstructions clipped to the die or dropped above [[$tech findRoutingLayer $highest] getName],\
+  puts "ABSTRACT: $clipped obstructions cut at [llength $notches] notches or dropped above [[$tech findRoutingLayer $highest] getName],\
     [llength [concat {*}[dict values $holes]]] gaps to pins inside the outline"
 }
