@@ -26,6 +26,7 @@ u_part0, u_part1                 (0.000, 311.850) MX, (0.000, 207.900) R0       
 u_part2, u_part3                 (190.080, 115.830) MX, (190.080, 11.880) R0                ``runs/handoff_1.rst``
 signal pins                      425 west, 291 south, 302 notch west, 302 notch south       ``runs/handoff_1.rst``
 supply pins                      M9 straps, 4,143 rectangles a net                          ``runs/handoff_1.rst``
+metal past the outline           23 nm at the south and north edges                         ``runs/handoff_1.rst``
 bumps                            22 VDD and 22 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_1.rst``
 power, virus window (TT)         369.1 mW for the top with its partitions, 73.9 mW          ``runs/idp_top_signoff_3.rst``
                                  a partition
@@ -79,8 +80,11 @@ wire or strap on any layer. The northwest arm holds ``u_part0`` (north, MX) and
 ``u_part1`` (south, R0), and the southeast arm, under the notch, holds ``u_part2``
 (north, MX) and ``u_part3`` (south, R0). Their origins are in the table.
 
-The abstract's obstructions cover the L on M1 to M9 and on the base layers, clipped to
-the die, so the notch is open on every layer and the chip may route and place there.
+The abstract's obstructions cover the L on M1 to M9 and on the base layers, and the
+notch is open on every layer, so the chip may route and place there. The obstructions
+reach past the south edge and the north edge of the northwest arm by the amount in the
+table, where the via stacks of the grid's edge rows stand in the GDS, and a neighbour
+must keep that much more distance.
 Pad stays open over the whole block for the bumps. The pins on the notch's edges end
 0.1 um inside the die, because the top's router marks shapes that touch the notch, so
 the abstract leaves a gap in the obstruction from the edge to each of them, one spacing

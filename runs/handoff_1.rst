@@ -2,7 +2,7 @@ Hand-off views of both levels
 =============================
 
 ``make handoff`` ran on the layouts of ``runs/idp_part_signoff_2.rst`` and
-``runs/idp_top_signoff_3.rst``, at commit 429961a. It built and gathered every view but
+``runs/idp_top_signoff_3.rst``, at commit 4699fcb. It built and gathered every view but
 the virus activity, which has no target yet, and so it failed as it should::
 
     handoff: idp_part/idp_part_virus.saif: build/idp_part/virus.saif is missing (no target yet)
@@ -27,12 +27,18 @@ models are byte for byte those before the change).
 item                     abstract as written by the router           hand-off abstract
 =======================  ==========================================  ============================================
 obstructions             bounding box on M1 to M9 and Pad, notch     the L on M1 to M9 and the base layers,
-                         included, 23 nm past the outline            clipped to the die, notch and Pad open
+                         included, 23 nm past the outline            notch and Pad open, 23 nm past the south
+                                                                     and north edges as before
 pins on the notch edges  under the obstruction, 0.1 um inside        604 gaps from the outline to the pin, one
                          the outline                                 spacing wider each side (M4, M6, M7)
 supply pins              1,346 slivers a net where the straps of     the M9 straps, 4,143 segments a net of at
                          M1, M2 and M5 to M9 meet the outline        most 5.4 um
 =======================  ==========================================  ============================================
+
+The obstructions reach 23 nm past the south edge and the north edge of the northwest
+arm, as the via stacks of the grid's edge rows do in the GDS (M2 to M5), and we kept that
+rather than hide the metal from a neighbour on the chip. Nothing of the GDS lies in the
+notch, on any layer.
 
 The timing models follow the partition's rule, one session a corner, and read the
 partition's model of the same corner. The clock-to-output of ``snd0_tvalid`` at the
@@ -81,7 +87,7 @@ idp_part  die                            178.848 x 92.070 um
 idp_part  signal pins, north edge        655 (655 on M5)
 idp_part  VDD pin                        561 rectangles on M6
 idp_part  VSS pin                        561 rectangles on M6
-idp_part  obstructions                   M1 to M6, 16467 um2 on M1
+idp_part  obstructions                   M1 to M6, 16467 um2 on M1, up to 0 nm past the outline
 idp_part  SPEF rc0                       34787 nets, 40.11 pF
 idp_part  scan chains                    8, 660 to 661 flops, inverted 2, 5, 7
 idp_part  power, virus window            73.9 mW, 106 mA a rail at 0.70 V
@@ -93,7 +99,7 @@ idp_top   signal pins, south edge        291 (188 on M5, 103 on M7)
 idp_top   signal pins, west edge         425 (268 on M4, 157 on M6)
 idp_top   VDD pin                        4143 rectangles on M9
 idp_top   VSS pin                        4143 rectangles on M9
-idp_top   obstructions                   M1 to M9, 113960 um2 on M1
+idp_top   obstructions                   M1 to M9, 113972 um2 on M1, up to 23 nm past the outline
 idp_top   SPEF rc0                       36834 nets, 90.32 pF
 idp_top   scan chains                    8, 648 to 650 flops, inverted 1, 2, 3, 5, 6, 7
 idp_top   u_part0                        idp_part at (0.000, 311.850) MX
