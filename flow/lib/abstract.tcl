@@ -95,8 +95,11 @@ foreach bottom [lrange $levels 0 end-1] top_edge [lrange $levels 1 end] {
 
 # PIN ACCESS
 # A pin that stands just inside the outline, as those on the notch's edges do, gets a gap
-# in the obstruction of its layer from the outline to the pin, one spacing wider on each
-# side, so that the level above can reach it from outside.
+# in the obstruction of its layer from the outline to the pin, so that the level above
+# can reach it from outside. The router takes an obstruction for wide metal, so the gap
+# is wider than the pin by the wide-metal spacing on each side; one plain spacing left a
+# chip-level router with no access point. A gap over a supply shape of its layer stops
+# the abstract, since the level above would route over that metal.
 set reach [dbu 0.2]
 set die_sides {}
 foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
@@ -114,7 +117,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set space [$layer getSpacing]
+      set space [expr {max([$layer getPitch], [$layer getSpacing [dbu 1.0] 0])}]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       foreach side $die_sides {
         lassign $side axis at low high
@@ -134,6 +137,24 @@ foreach bterm [$block getBTerms] {
         }
         if {[llength $hole]} {
           dict lappend holes [$layer getName] [lmap value $hole {microns $value}]
+        }
+      }
+    }
+  }
+}
+
+dict for {layer_name layer_holes} $holes {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] x1 y1 x2 y2
+        foreach hole $layer_holes {
+          lassign $hole hx1 hy1 hx2 hy2
+          if {$hx1 < $x2 && $hx2 > $x1 && $hy1 < $y2 && $hy2 > $y1} {
+            error "ABSTRACT: the gap to a pin at ($hx1, $hy1) on $layer_name meets $name metal"
+          }
         }
       }
     }
