@@ -275,8 +275,10 @@ case-ir_sum_drop:
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
-OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum
-OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop case-handoff_empty_view
+OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state flat-timing ir-sum \
+  notch-access
+OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop case-handoff_empty_view \
+  case-notch_access_covered
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)

@@ -76,12 +76,33 @@ handoff:
 	@status=0; \
 	$(if $(EXTRACTION_MODELS),,echo "handoff: no extraction model in $(EXTRACTION_RULES)"; status=1;) \
 	$(MAKE) --no-print-directory -k $(foreach level,$(HANDOFF_LEVELS),$(call handoff_goals,$(level))) \
-	  $(VIRUS_ACTIVITY_TARGET) || status=1; \
+	  notch-access $(VIRUS_ACTIVITY_TARGET) || status=1; \
 	python3 scripts/handoff.py --out $(HANDOFF) --build $(BUILD) --commit "$$(git describe --always --dirty)" \
 	  $(foreach view,$(HANDOFF_VIEWS),'$(view)') || status=1; \
 	exit $$status
 
 .PHONY: handoff
+
+# NOTCH ACCESS
+# A chip of its own around the top's abstract takes a wire from across the notch to every
+# pin that stands inside the outline, and must route them clean.
+NOTCH_SITE := asap7sc7p5t
+NOTCH_LAYERS := M2-M7
+
+notch-access: $(BUILD)/idp_top/abstract/idp_top.lef scripts/check_notch_access.tcl
+	@echo "idp_top: chip wires to the pins on the notch"
+	@$(call logged,idp_top,notch_access,BLOCK_LEF=$< DESIGN_TOP=idp_top CHECK_DIR=$(BUILD)/idp_top/notch_access \
+	  SITE=$(NOTCH_SITE) SIGNAL_LAYERS=$(NOTCH_LAYERS) $(RUN_ROUTER) scripts/check_notch_access.tcl)
+	@grep -h '^NOTCH:' $(BUILD)/idp_top/logs/notch_access.log
+
+case-notch_access_covered: $(BUILD)/idp_top/abstract/idp_top.lef
+	@tclsh tests/cases/notch_access_covered/plant.tcl $< $(CASE_BUILD)/notch_access_covered/idp_top.lef
+	@tests/cases/expect_failure.sh tests/cases/notch_access_covered $(CASE_BUILD)/notch_access_covered/log \
+	  env BLOCK_LEF=$(CASE_BUILD)/notch_access_covered/idp_top.lef DESIGN_TOP=idp_top \
+	  CHECK_DIR=$(CASE_BUILD)/notch_access_covered/check SITE=$(NOTCH_SITE) SIGNAL_LAYERS=$(NOTCH_LAYERS) \
+	  $(RUN_ROUTER) scripts/check_notch_access.tcl
+
+.PHONY: notch-access case-notch_access_covered
 
 # CHECK CASE
 # An empty view must stop the hand-off.
