@@ -87,8 +87,10 @@ table, where the via stacks of the grid's edge rows stand in the GDS, and a neig
 must keep that much more distance.
 Pad stays open over the whole block for the bumps. The pins on the notch's edges end
 0.1 um inside the die, because the top's router marks shapes that touch the notch, so
-the abstract leaves a gap in the obstruction from the edge to each of them, one spacing
-wider on each side. The chip's wire enters the top's outline by 0.1 um there.
+the abstract leaves a gap in the obstruction from the edge to each of them, wider than
+the pin by the wide-metal spacing on each side. The chip's wire enters the top's outline
+by 0.1 um there. ``make notch-access`` routes a wire from across the notch to every one
+of these pins on the abstract and fails on any violation.
 
 Pins and layers
 ---------------

@@ -2,7 +2,7 @@ Hand-off views of both levels
 =============================
 
 ``make handoff`` ran on the layouts of ``runs/idp_part_signoff_2.rst`` and
-``runs/idp_top_signoff_3.rst``, at commit 4699fcb. It built and gathered every view but
+``runs/idp_top_signoff_3.rst``, at commit 771513a. It built and gathered every view but
 the virus activity, which has no target yet, and so it failed as it should::
 
     handoff: idp_part/idp_part_virus.saif: build/idp_part/virus.saif is missing (no target yet)
@@ -29,8 +29,8 @@ item                     abstract as written by the router           hand-off ab
 obstructions             bounding box on M1 to M9 and Pad, notch     the L on M1 to M9 and the base layers,
                          included, 23 nm past the outline            notch and Pad open, 23 nm past the south
                                                                      and north edges as before
-pins on the notch edges  under the obstruction, 0.1 um inside        604 gaps from the outline to the pin, one
-                         the outline                                 spacing wider each side (M4, M6, M7)
+pins on the notch edges  under the obstruction, 0.1 um inside        604 gaps from the outline to the pin,
+                         the outline                                 72 nm wider each side (M4, M6, M7)
 supply pins              1,346 slivers a net where the straps of     the M9 straps, 4,143 segments a net of at
                          M1, M2 and M5 to M9 meet the outline        most 5.4 um
 =======================  ==========================================  ============================================
@@ -39,6 +39,20 @@ The obstructions reach 23 nm past the south edge and the north edge of the north
 arm, as the via stacks of the grid's edge rows do in the GDS (M2 to M5), and we kept that
 rather than hide the metal from a neighbour on the chip. Nothing of the GDS lies in the
 notch, on any layer.
+
+Each gap is as wide as the pin and the wide-metal spacing (72 nm) on each side, since a
+router takes the obstruction for wide metal. ``make notch-access`` checks it: a chip of
+its own around the abstract takes a wire from across the notch to each of the 604 pins.
+
+=============================  =====================================================
+gap each side of the pin       chip-level routing to the 604 notch pins
+=============================  =====================================================
+none (the planted case)        all routed, 769 violations
+one plain spacing              OpenROAD's detailed router found no access point to
+                               ``snd0_tready``, on a trial of four pins
+72 nm                          all routed, 0 violations, by the flow's router in
+                               2 s and by OpenROAD's in 7.5 minutes
+=============================  =====================================================
 
 The timing models follow the partition's rule, one session a corner, and read the
 partition's model of the same corner. The clock-to-output of ``snd0_tvalid`` at the
@@ -70,7 +84,8 @@ target                             time
 ``extract-idp_top``                28 s
 ``ir-maps-idp_part``               4 s
 ``ir-maps-idp_top``                12 s
-``make handoff``, views built      22 s
+``notch-access``                   2 s
+``make handoff``, views built      21 s
 ``make handoff``, SPEF and maps    57 s
 =================================  ======
 
@@ -124,8 +139,8 @@ Not checked
 -----------
 
 - The virus activity of either level. The hand-off fails until its target exists.
-- The top's abstract and models in a chip-level placement, route or timing run. The LEF
-  was only read back by OpenROAD (1,322 pins, 946 obstruction rectangles).
+- The top's abstract in a chip-level placement with its bumps and supply, and its models
+  in chip-level timing. Only the routes to the notch pins were tried.
 - The top's models against flat timing of the top.
 - The partition's DRC and LVS were not run again. They stand as in
   ``runs/idp_part_signoff_2.rst``.
