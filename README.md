@@ -80,6 +80,7 @@ steps passed and failed.
 | `make views-idp_top` | routed top on the partition's views, timing of both modes, merged GDS, picture |
 | `make abstract-idp_top` | the top's abstract (LEF) and timing models (SS, TT, FF), for a chip that places it |
 | `make handoff` | views of both levels for the chip in `build/handoff/`, with a manifest and a table of figures |
+| `make notch-access` | a chip's wires routed to every pin on the top's notch edges, on its abstract |
 | `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
