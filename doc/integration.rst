@@ -12,34 +12,34 @@ Figures
 -------
 
 Every figure that follows the layout stands in this table and nowhere else in the note.
-They hold for the frozen outline of the plan (Floorplan). After an outline change,
+They hold for the outline of the plan (Floorplan). After an outline change,
 ``make signoff`` and then ``make handoff`` print the new values in the same form
 (``build/handoff/FIGURES.rst``), and a new run record replaces the runs named here.
 
 ===============================  =========================================================  ==============================
 figure                           value                                                      run
 ===============================  =========================================================  ==============================
-top die                          L in 368.928 x 403.920 um, notch from (190.080, 207.900)   ``runs/handoff_1.rst``
+top die                          L in 400.032 x 406.080 um, notch from (205.632, 207.360)   ``runs/handoff_2.rst``
                                  to the northeast corner
-partition die                    178.848 x 92.070 um                                        ``runs/handoff_1.rst``
-u_part0, u_part1                 (0.000, 311.850) MX, (0.000, 207.900) R0                   ``runs/handoff_1.rst``
-u_part2, u_part3                 (190.080, 115.830) MX, (190.080, 11.880) R0                ``runs/handoff_1.rst``
-signal pins                      425 west, 291 south, 302 notch west, 302 notch south       ``runs/handoff_1.rst``
-supply pins                      M9 straps, 4,143 rectangles a net                          ``runs/handoff_1.rst``
-metal past the outline           23 nm at the south and north edges                         ``runs/handoff_1.rst``
-bumps                            22 VDD and 22 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_1.rst``
-power, virus window (TT)         369.1 mW for the top with its partitions, 73.9 mW          ``runs/idp_top_signoff_3.rst``
+partition die                    194.400 x 91.800 um                                        ``runs/handoff_2.rst``
+u_part0, u_part1                 (0.000, 314.280) MX, (0.000, 210.600) R0                   ``runs/handoff_2.rst``
+u_part2, u_part3                 (205.632, 115.560) MX, (205.632, 11.880) R0                ``runs/handoff_2.rst``
+signal pins                      425 west, 291 south, 302 notch west, 302 notch south       ``runs/handoff_2.rst``
+supply pins                      M9 straps, 4,598 VDD and 4,522 VSS rectangles              ``runs/handoff_2.rst``
+metal past the outline           23 nm at the south and north edges                         ``runs/handoff_2.rst``
+bumps                            24 VDD and 24 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_2.rst``
+power, virus window (TT)         370.1 mW for the top with its partitions, 74.2 mW          ``runs/idp_signoff_4.rst``
                                  a partition
-current a rail at 0.70 V         527 mA, about 24 mA a bump                                 ``runs/handoff_1.rst``
-static IR, virus window          top 1.40% VDD and 1.45% VSS, partition 0.39% and 0.41%     ``runs/handoff_1.rst``
-IR of both levels, 1.25 x virus  1.17% VDD and 1.13% VSS at the worst partition             ``runs/idp_top_signoff_3.rst``
-mean arrival of ``clk``          431 ps SS, 309 ps TT, 240 ps FF                            ``runs/handoff_1.rst``
-mean arrival of ``pclk``         151 ps SS, 109 ps TT, 85 ps FF                             ``runs/handoff_1.rst``
-slack, func                      setup +43.1 ps at SS, hold +8.5 ps at FF                   ``runs/idp_top_signoff_3.rst``
-scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_1.rst``
-scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_1.rst``
-wire, SPEF                       top 36,834 nets of 90.32 pF, partition 34,787 of 40.11 pF  ``runs/handoff_1.rst``
-DRC sample, top                  304 of the die's 1,517 windows                             ``runs/handoff_1.rst``
+current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
+static IR, virus window          top 1.34% VDD and 1.51% VSS, partition 0.39% and 0.41%     ``runs/idp_signoff_4.rst``
+IR of both levels, 1.25 x virus  0.96% VDD and 1.09% VSS at the worst partition             ``runs/idp_signoff_4.rst``
+mean arrival of ``clk``          479 ps SS, 344 ps TT, 267 ps FF                            ``runs/handoff_2.rst``
+mean arrival of ``pclk``         150 ps SS, 108 ps TT, 83 ps FF                             ``runs/handoff_2.rst``
+slack, func                      setup +45.1 ps at SS, hold +9.9 ps at FF                   ``runs/idp_signoff_4.rst``
+scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
+scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
+wire, SPEF                       top 37,794 nets of 90.09 pF, partition 35,209 of 39.99 pF  ``runs/handoff_2.rst``
+DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================
 
 Views
@@ -60,7 +60,7 @@ scan chains          ``idp_top_scan_chains.txt``             length, inversion, 
 parasitics           ``idp_top_rc0.spef``                    the kit's one extraction model, for SS, TT and FF
 constraints          ``idp_top_func.sdc``, ``_shift.sdc``    one file a mode
 IR maps              ``idp_top_ir_vdd.png``, ``_vss.png``    static drop at virus power
-virus activity       ``idp_top_virus.saif``                  not made yet, see Estimates
+virus activity       ``idp_top_virus.saif``                   the workload's virus window, ``make activity``
 ===================  ======================================  ==================================================
 
 The partition has the same set. Its views serve hierarchical timing and IR inside the
@@ -245,8 +245,7 @@ Estimates
   2 mW for a 64 x 64 register file). The power, the current a rail and the IR drop rest
   on these figures.
 - The activity of the power figures comes from a run without cell delays, so glitch
-  power is left out. The virus activity view has no target yet, and ``make handoff``
-  fails until ``VIRUS_ACTIVITY_TARGET`` in ``flow/handoff.mk`` names one.
+  power is left out (``doc/power.rst``).
 - DRC ran on a sample of windows (see the table), and markers in rules that stock
   blocks break too are not judged. The SRAMs have no
   layout in the kit and stand as black boxes in the GDS.

@@ -27,7 +27,7 @@ handoff_views = \
   $(foreach model,$(EXTRACTION_MODELS),$(1)|spef_rc$(model)|extract-$(1)|$(BUILD)/$(1)/views/$(1)_rc$(model).spef|$(1)_rc$(model).spef) \
   $(foreach sdc,$($(1)_MODE_SDC),$(1)|sdc_$(basename $(notdir $(sdc)))|source|$(sdc)|$(1)_$(notdir $(sdc))) \
   $(foreach net,vdd vss,$(1)|ir_$(net)|ir-maps-$(1)|$(BUILD)/$(1)/views/$(1)_$(net).png|$(1)_ir_$(net).png) \
-  $(1)|activity|$(or $(VIRUS_ACTIVITY_TARGET),none)|$(VIRUS_ACTIVITY_$(1))|$(1)_$(notdir $(VIRUS_ACTIVITY_$(1)))
+  $(1)|activity|$(or $(VIRUS_ACTIVITY_TARGET),none)|$(VIRUS_ACTIVITY_$(1))|$(1)_virus.saif
 
 IR_MAP_PITCH_idp_part := 0.5
 IR_MAP_PITCH_idp_top := 1.0
