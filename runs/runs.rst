@@ -28,4 +28,6 @@ record                                        stage reached       WNS     TNS   
 ``idp_part_outline_3.rst`` (top)             sign-off            +31.3   0      +9.1   2 edges   0    4,928
 ``idp_signoff_4.rst`` (partition)            sign-off            +22.2   0      +7.3   0         0    4,932
 ``idp_signoff_4.rst`` (top)                  sign-off            +45.1   0      +9.9   2 edges   0    4,767
+``release_1.rst`` (partition)                release             +22.2   0      +7.3   0         0    4,932
+``release_1.rst`` (top)                      release             +45.1   0      +9.9   2 edges   0    4,767
 ============================================  ==================  ======  =====  =====  ========  ===  =========

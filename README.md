@@ -13,12 +13,13 @@ register files in all.
 
 ## Status
 
-Both levels give SIGNOFF PASS in a whole run of the `signoff` command, the
-partition first and then the top on the partition's views, and every own
-sign-off script passes on the same layouts (`runs/idp_signoff_4.rst`, layouts
-of commit 023bf13). The partition's outline now holds its routed layout at
-52.1%, and `signoff/pending` is empty. Figures that rest on the SRAMs'
-typical-only views (macro timing and power, and so IR) are estimates.
+Release 1.0 is commit b6d78b4 (`runs/release_1.rst`). `make signoff` from a
+clean checkout rebuilt both levels and gave SIGNOFF PASS at both, with every
+own sign-off script passing, and `signoff run --release` passed at both levels
+on the same layouts. The figures below are those runs' (the same as
+`runs/idp_signoff_4.rst`). Nothing stands in `signoff/pending`. Figures that
+rest on the SRAMs' typical-only views (macro timing and power, and so IR) are
+estimates.
 
 | target | limit | measured |
 |---|---|---|
