@@ -293,7 +293,7 @@ steps by 1.728 um east and 8.64 um north from one first position. Each edge
 of every copy then meets the tracks of each layer in the same way, upright or
 mirrored. The router treats a partition's obstruction as wide metal, which
 needs 72 nm on M4 to M7, so the nearest track outside a long edge must lie
-within minimum spacing of it, where the router never uses it. The first
+within minimum spacing of it, so that the router leaves it alone. The first
 position is the highest row under the 12 um channel limit for which the south
 edge keeps that rule (11.88 um). The partition is 340 rows high, because
 91.8 um keeps the rule at its north edge too and leaves 11.88 um spines on the
