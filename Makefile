@@ -72,9 +72,10 @@ synth-%: $(BUILD)/%/synth.v
 # LAYOUT STAGES
 # Each stage reads the previous stage's database (the first reads the netlist) and writes
 # its own database, DEF and netlist.
-# The ECO stage has procs of its own in the library.
+# The ECO stage has procs of its own in the library. BLOCK_STAGE_INPUTS adds a stage's
+# own further inputs.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")

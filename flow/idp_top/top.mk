@@ -4,8 +4,12 @@ idp_top_SDC := constraints/idp_top/func.sdc
 idp_top_MODE_SDC := constraints/idp_top/func.sdc constraints/idp_top/shift.sdc
 idp_top_MACROS := fakeram7_256x256 fakeregfile_64x64
 idp_top_STAGES := floorplan grid pins scan global_place detail_place
-idp_top_ROUTE_STAGES := clock_tree repair route eco finish
-idp_top_TREE_STAGES := repair route eco finish
+idp_top_ROUTE_STAGES := clock_tree repair route eco patch finish
+idp_top_TREE_STAGES := repair route eco patch finish
+
+# The patch stage applies the functional change of eco/ to the routed and repaired top,
+# then runs the ECO stage's repair round again.
+idp_top_patch_INPUTS := flow/lib/eco.tcl flow/lib/patch.tcl flow/idp_top/eco.tcl eco/idp_top/scan_out.eco
 
 # The partitions are hardened blocks: the top reads their abstract and timing models.
 idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib \
@@ -19,8 +23,8 @@ $(BUILD)/idp_top/synth.stamp: $(idp_top_PART_VIEWS)
 
 $(call stage_chain,idp_top,$(idp_top_STAGES) $(idp_top_ROUTE_STAGES),$(BUILD)/idp_top/synth.v)
 
-# The router may take eight threads, also in the ECO's route.
-$(BUILD)/idp_top/route.odb $(BUILD)/idp_top/eco.odb: private THREADS := 8
+# The router may take eight threads, also in the ECO's and the patch's routes.
+$(BUILD)/idp_top/route.odb $(BUILD)/idp_top/eco.odb $(BUILD)/idp_top/patch.odb: private THREADS := 8
 
 top_env = $(call block_env,idp_top) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)"
 
