@@ -35,9 +35,9 @@ lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_p
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_in is read only in shift mode, and scan_out, which the RTL ties low, is held at 0 by test_mode outside test mode"
 
 # PORTS
 [[allow]]
@@ -89,6 +89,14 @@ mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# ECO
+# The functional change of eco/ is made on the routed and repaired top of the released
+# layout, before fill, and may add cells and wires only.
+[frozen]
+start = "build/idp_top/eco.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the scan output gates are added in free sites beside their drivers; every cell, pin and clock tree cell of the released layout keeps its place"
 
 [files]
 synth = "build/idp_top/synth.v"
