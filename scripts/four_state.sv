@@ -109,14 +109,15 @@ module four_state_idp_top;
   string names[CONTROLS] = '{"ids_tready", "snd0_tvalid", "snd1_tvalid", "snd2_tvalid", "snd3_tvalid",
                              "snd0_tlast", "snd1_tlast", "snd2_tlast", "snd3_tlast", "inv_tvalid",
                              "inv_tlast", "apb_pready", "apb_pslverr"};
-  int first_unknown[CONTROLS + 40];       // first unknown cycle after the release, or -1
-  logic first_value[CONTROLS + 40];
+  int first_unknown[CONTROLS];            // first unknown cycle after the release, or -1
+  logic first_value[CONTROLS];
 
   string label = "idp_top";
   int faults = 0;
-  string unknown_bits = "";               // scan_out bits found unknown
-  int unknown_count = 0;
-  int unknown_from = -1;
+  bit watch_scan_out = 1'b0;
+  int scan_out_cycle = 0;                 // clk cycles since the reset fell
+  int scan_out_first[40];                 // first cycle that a bit is not 0, or -1
+  logic scan_out_value[40];
 
   task automatic expect_low(input logic value, input string name);
     if (value !== 1'b0) begin
@@ -124,6 +125,23 @@ module four_state_idp_top;
       faults++;
     end
   endtask
+
+  // SCAN OUTPUTS
+  // test_mode is 0, so every scan_out bit must be 0 from the first clk edge after the
+  // reset falls, during the reset as well as after it.
+  initial
+    foreach (scan_out_first[i])
+      scan_out_first[i] = -1;
+
+  always @(negedge clk)
+    if (watch_scan_out) begin
+      foreach (scan_out_first[i])
+        if (scan_out[i] !== 1'b0 && scan_out_first[i] < 0) begin
+          scan_out_first[i] = scan_out_cycle;
+          scan_out_value[i] = scan_out[i];
+        end
+      scan_out_cycle++;
+    end
 
   initial begin
     void'($value$plusargs("label=%s", label));
@@ -135,6 +153,7 @@ module four_state_idp_top;
     {rst_n, presetn} = 'x;
     #(CLK_PERIOD / 4);
     {rst_n, presetn} = '0;
+    watch_scan_out = 1'b1;
     scan_in = 'x;
     ids_tdata = 'x;
     ids_tvalid = 1'bx;
@@ -174,7 +193,7 @@ module four_state_idp_top;
       @(negedge clk);
       foreach (first_unknown[i]) begin
         logic value;
-        value = i < CONTROLS ? controls[i] : scan_out[i - CONTROLS];
+        value = controls[i];
         if ($isunknown(value) && first_unknown[i] < 0) begin
           first_unknown[i] = cycle;
           first_value[i] = value;
@@ -190,24 +209,18 @@ module four_state_idp_top;
       end
     end
     for (int chain = 0; chain < 40; chain++) begin
-      if (first_unknown[CONTROLS + chain] >= 0) begin
-        unknown_bits = {unknown_bits, unknown_count ? " " : "", $sformatf("%0d", chain)};
-        unknown_count++;
-        if (unknown_from < 0 || first_unknown[CONTROLS + chain] < unknown_from)
-          unknown_from = first_unknown[CONTROLS + chain];
+      if (scan_out_first[chain] >= 0) begin
+        $error("FOUR STATE: scan_out[%0d] is %b in cycle %0d after the reset fell, with test_mode at 0",
+               chain, scan_out_value[chain], scan_out_first[chain]);
+        faults++;
       end
     end
-    // Outside shift mode each scan_out follows the last flop of its chain, which
-    // carries no meaning there, so it is reported and not judged.
-    if (unknown_count != 0)
-      $display("FOUR STATE: note, scan_out is unknown on %0d of 40 bits from cycle %0d after the reset: %s",
-               unknown_count, unknown_from, unknown_bits);
 
     if (faults != 0)
       $display("FOUR STATE: %s FAIL, %0d faults", label, faults);
     else
-      $display("FOUR STATE: %s pass, %0d control outputs known for %0d cycles after the reset",
-               label, CONTROLS, CHECK_CYCLES);
+      $display("FOUR STATE: %s pass, %0d control outputs known for %0d cycles after the reset, 40 scan outputs at 0 for %0d cycles from the reset on",
+               label, CONTROLS, CHECK_CYCLES, scan_out_cycle);
     $finish;
   end
 

@@ -167,6 +167,19 @@ $(addprefix case-,$(FOUR_STATE_CASES)): case-%:
 	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
 	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
 
+# The top's netlist before the patch stage, which is the released top's, has scan_out
+# ungated and must fail the scan output check.
+FOUR_STATE_START_CASES := four_state_scan_out_ungated
+
+$(addprefix case-,$(FOUR_STATE_START_CASES)): case-%:
+	@$(call require,$(BUILD)/idp_part/finish.v $(BUILD)/idp_top/eco.v $(CELL_MODELS) $(MACRO_MODELS))
+	@$(call sim_netlist,$(BUILD)/idp_part/finish.v,$(FOUR_STATE)/cases/$*/idp_part.v)
+	@$(call sim_netlist,$(BUILD)/idp_top/eco.v,$(FOUR_STATE)/cases/$*/idp_top.v)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE)/cases/$*/idp_part.v \
+	  $(FOUR_STATE)/cases/$*/idp_top.v scripts/four_state.sv > $(FOUR_STATE)/cases/$*/files.f
+	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
+	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
+
 BIST_NETLIST_CASES := bist_netlist_stuck_read
 
 $(addprefix case-,$(BIST_NETLIST_CASES)): case-%:
@@ -177,7 +190,7 @@ $(addprefix case-,$(BIST_NETLIST_CASES)): case-%:
 	@tests/cases/expect_failure.sh tests/cases/$* $(BIST_NETLIST)/cases/$*/log \
 	  $(call bist_netlist_run,$(BIST_NETLIST)/cases/$*,idp_part,bist,+test=bist,$(BIST_PASS_LINE),2)
 
-SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(BIST_NETLIST_CASES)
+SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(FOUR_STATE_START_CASES) $(BIST_NETLIST_CASES)
 
 sim-cases: $(addprefix case-,$(SIM_CASES))
 
