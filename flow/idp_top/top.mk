@@ -102,6 +102,18 @@ routed-targets-idp_top: $(BUILD)/idp_top/finish.odb
 
 views-idp_top: timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top
 
+# Timing into the scan_out ports before the patch stage (the ECO stage's database) and
+# after it (the final one), in every scene.
+scan-out-timing-idp_top: $(BUILD)/idp_top/eco.odb $(BUILD)/idp_top/idp_top.spef flow/idp_top/scan_out_timing.tcl
+	@echo "idp_top: timing into scan_out before and after the patch"
+	@for stage in eco finish; do \
+	  spef=$(BUILD)/idp_top/$$([ $$stage = eco ] && echo eco || echo idp_top).spef; \
+	  $(call logged,idp_top,scan_out_$$stage,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 \
+	    STAGE=scan_out_$$stage STAGE_INPUT=$(BUILD)/idp_top/$$stage.odb STAGE_SCRIPT=flow/idp_top/scan_out_timing.tcl \
+	    SPEF_FILE=$$spef SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl) || exit 1; \
+	  grep -h '^SCAN OUT:' $(BUILD)/idp_top/logs/scan_out_$$stage.log | sed "s/^/$$stage: /"; \
+	done
+
 # SIGN-OFF
 # A whole run of the top takes about half an hour: run one at a time.
 signoff-idp_top: views-idp_top
@@ -121,5 +133,5 @@ $(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/idp_top/detail_place.odb $(BUI
 top-cases: $(addprefix case-,$(TOP_CASES))
 
 .PHONY: place-idp_top early-idp_top bumps-idp_top targets-idp_top image-idp_top top-cases \
-  timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top views-idp_top signoff-idp_top \
+  timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top views-idp_top signoff-idp_top scan-out-timing-idp_top \
   $(addprefix case-,$(TOP_CASES))
