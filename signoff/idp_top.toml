@@ -98,6 +98,24 @@ start = "build/idp_top/eco.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the scan output gates are added in free sites beside their drivers; every cell, pin and clock tree cell of the released layout keeps its place"
 
+# The patch adds its 40 gates and nothing else; fill comes after it.
+[[goal]]
+figure = "cells_added"
+min = 40
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [files]
 synth = "build/idp_top/synth.v"
 def = "build/idp_top/finish.def"
