@@ -209,8 +209,13 @@ The kit's scan flop has only an inverted output, so the chains that the figures 
 names as inverted return the shifted data inverted. Each chain's length, inversion and end flops stand in the
 hand-off's chain reports, and ``make scan-shift`` shifts every chain through the final
 netlists. Ten registers of the top stay off the chains: the stages of the four reset
-synchronizers, ``ids_tready`` and ``inv_tvalid``. Outside shift mode ``scan_out`` follows
-the last register of its chain and may be unknown after a reset.
+synchronizers, ``ids_tready`` and ``inv_tvalid``.
+
+Each ``scan_out`` is 0 while ``test_mode`` is 0, through reset and in functional use, so
+the chip's scan output pins sit at a known level outside test. In test mode, capture and
+shift alike, ``scan_out[n]`` is the last register of chain ``n``. The gates were added by
+an ECO on the routed top of release 1.0 (``runs/release_1_1.rst``), and the
+``scan_out`` timing in shift mode passes through them.
 
 BIST
 ----

@@ -99,14 +99,26 @@ presetn           in    1      APB reset, active low, asynchronous assertion
 scan_en           in    1      scan shift enable; 0 in functional use
 test_mode         in    1      scan test mode; 0 in functional use
 scan_in           in    40     scan chain inputs
-scan_out          out   40     scan chain outputs; carry no meaning outside shift mode
+scan_out          out   40     scan chain outputs; 0 while test_mode is 0
 ================  ====  =====  ==========================================================
 
 Chains 0 to 7 are the top's own. Chains ``8 + 8p`` to ``15 + 8p`` belong to
 partition ``p``. Scan is stitched after synthesis; before that ``scan_out`` is
-tied low. After stitching, each ``scan_out`` is driven by the last flip-flop of
-its chain in every mode, so outside shift mode it shows that flip-flop's
-state, which may be unknown after a reset.
+tied low.
+
+Each ``scan_out[n]`` is the last flip-flop of chain ``n`` ANDed with
+``test_mode``, with no register between. While ``test_mode`` is 0 every bit is
+0, whatever the clocks and resets do. While ``test_mode`` is 1 it shows that
+flip-flop, in capture as well as in shift.
+
+The gate is on ``test_mode`` rather than ``scan_en`` because the tester strobes
+``scan_out`` before the first shift edge. At that strobe each chain's last
+flip-flop already holds its first bit of the captured response, and ``scan_en``
+can still be 0 from the capture cycle. Gated by ``scan_en``, that bit would read
+0. ``test_mode`` stays at 1 for the whole test, so every bit is seen.
+
+The partition's ``scan_out`` pins are not chip pins and are not gated. Outside
+test mode they follow the last flip-flop of their chains.
 
 ID stream (``ids_``), slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
