@@ -15,8 +15,8 @@ Grids
 =========  =====================================================  ==========================
 level      straps                                                 supply pins or sources
 =========  =====================================================  ==========================
-idp_part   M1 and M2 rails; M5 0.12 um and M6 0.288 um at 5.4 um; M6 straps, given to the top
-           M5 0.12 um at 2.7 um over each macro                   as 5.4 um segments
+idp_part   M1 and M2 rails; M5 0.12 um and M6 0.288 um at 5.4     M6 straps, given to the top
+           um; M5 0.12 um at 2.7 um over each macro               as 5.4 um segments
 idp_top    M1 and M2 rails; M5 0.12, M6 0.288 and M7 0.544 um at  24 VDD and 24 VSS bumps,
            5.4 um; M8 and M9 1.4 um at 5.0 um; M5 0.216 and M6    five source rows each
            0.288 um at 2.7 um over each SRAM and register file
@@ -72,36 +72,43 @@ was 0.42% (``runs/idp_part_signoff_1.rst``). Its worst points are the send
 buffers' centres, where the analysis feeds in each register file's 5.5 mW,
 the same in all four slices.
 
-Hot spots
----------
+Hot spots at the top
+--------------------
 
 At the top, in ``runs/idp_signoff_4.rst``, on the worse rail unless noted:
 
-================================  ==========  ================================================  ==================================
-place                             drop        cause                                             fix, or why none
-================================  ==========  ================================================  ==================================
-centre lines of the partitions    29.5 mV     each partition's current fed in along one line    fixed: supply pins as 5.4 um
-(first run)                       (first)     (above)                                           segments (0.45% now)
-inverse banks, first run          22.2 mV     each bank's 2 mW ran along its M4 bars to one     fixed: M5 0.216 and M6 0.288 um
-                                              core M5 strap of each net, then up thin M5        straps at 2.7 um over every SRAM
-                                                                                                and register file, joined to M7
-inverse banks ``g_bank[1]``,      10.6 mV     the nearest bump of a net is 45 to 50 um away     none: within the top's 1.6%, and
-``[3]`` at y = 22.6 um            VSS,        in the checkerboard, and the bank current         the path that binds is M9 and the
-                                  9.4 mV VDD  crosses thin M9 to reach it                       bump pattern, not the straps over
-                                                                                                the bank
-south edge rows, clock root       9.0 mV VSS  rows 20 to 25 um south of the first bump row;     none: below the banks' drop, and
-buffer beside the banks           8.3 mV VDD  the gated clock's root buffer sits in them        moving the buffer moves the banks'
-(x = 126 to 186 um)                                                                             clock skew
-feed channel under ``u_part3``    7.5 mV VSS  the launch registers and repeaters of the shared  none: within the limit
-                                              bus, 14 to 25 um from the first bump row
-staging SRAMs                     5.2 mV VSS  8 mW each, within one bump pitch of four bumps    none needed
-                                  7.3 mV VDD  of each net (the VDD worst is the edge row at
-                                              the west edge)
-southeast spine, end by the       5.2 mV VDD  the arm end is fed from one side only, but the    none needed
-die edge                                      send output registers draw little
-northwest spine and column by     4.0 mV VDD  fed from the west only, beside the notch          none needed
-the notch
-================================  ==========  ================================================  ==================================
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| place                            | drop         | cause                                            | fix, or why none                   |
++==================================+==============+==================================================+====================================+
+| centre lines of the partitions   | 29.5 mV      | each partition's current fed in along one line   | fixed: supply pins as 5.4 um       |
+| (first run)                      | (first)      | (above)                                          | segments (0.45% now)               |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| inverse banks, first run         | 22.2 mV      | each bank's 2 mW ran along its M4 bars to one    | fixed: M5 0.216 and M6 0.288 um    |
+|                                  |              | core M5 strap of each net, then up thin M5       | straps at 2.7 um over every SRAM   |
+|                                  |              |                                                  | and register file, joined to M7    |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| inverse banks ``g_bank[1]``,     | 10.6 mV VSS, | the nearest bump of a net is 45 to 50 um away in | none: within the top's 1.6%, and   |
+| ``[3]`` at y = 22.6 um           | 9.4 mV VDD   | the checkerboard, and the bank current crosses   | the path that binds is M9 and the  |
+|                                  |              | thin M9 to reach it                              | bump pattern, not the straps over  |
+|                                  |              |                                                  | the bank                           |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| south edge rows, clock root      | 9.0 mV VSS,  | rows 20 to 25 um south of the first bump row;    | none: below the banks' drop, and   |
+| buffer beside the banks (x = 126 | 8.3 mV VDD   | the gated clock's root buffer sits in them       | moving the buffer moves the banks' |
+| to 186 um)                       |              |                                                  | clock skew                         |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| feed channel under ``u_part3``   | 7.5 mV VSS   | the launch registers and repeaters of the shared | none: within the limit             |
+|                                  |              | bus, 14 to 25 um from the first bump row         |                                    |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| staging SRAMs                    | 5.2 mV VSS,  | 8 mW each, within one bump pitch of four bumps   | none needed                        |
+|                                  | 7.3 mV VDD   | of each net (the VDD worst is the edge row at    |                                    |
+|                                  |              | the west edge)                                   |                                    |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| southeast spine, end by the die  | 5.2 mV VDD   | the arm end is fed from one side only, but the   | none needed                        |
+| edge                             |              | send output registers draw little                |                                    |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
+| northwest spine and column by    | 4.0 mV VDD   | fed from the west only, beside the notch         | none needed                        |
+| the notch                        |              |                                                  |                                    |
++----------------------------------+--------------+--------------------------------------------------+------------------------------------+
 
 Timing around the fixes, at the top's first outline: before them the top
 met setup by 7.8 ps and hold by 8.1 ps (``runs/idp_top_signoff_2.rst``), and
