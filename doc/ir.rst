@@ -66,11 +66,16 @@ map                                            run                              
 ``images/ir/idp_part_vdd.png``, ``_vss``       ``runs/idp_signoff_4.rst``                   0.39% / 0.41%
 =============================================  ===========================================  ====================
 
+In the partition's maps each macro is a grey block with one coloured pixel,
+the point where the analysis feeds in its current. The thin grey lines across
+them are pixel rows that hold no rail of the net, since each net's rails repeat
+every 0.54 um against the 0.5 um pixel. They are not straps.
+
 The partition's grid has not changed since its first layout, and no hot-spot
 work was done inside it. Its first drop, with the activity of a stand-in run,
 was 0.42% (``runs/idp_part_signoff_1.rst``). Its worst points are the send
-buffers' centres, where the analysis feeds in each register file's 5.5 mW,
-the same in all four slices.
+buffers' centres, where the analysis feeds in each register file's 8.55 mW,
+the same in all four slices (below).
 
 Hot spots at the top
 --------------------
@@ -116,6 +121,86 @@ after them, with that run's port-buffer fix, by 43.1 ps and 8.5 ps with
 58.0 ps of skew through the hierarchy (``runs/idp_top_signoff_3.rst``). The
 partition's timing did not change, since only its abstract did. The hot spots
 left have no fix, so there is nothing that could reopen timing.
+
+Hot spots in the partition
+--------------------------
+
+We located the partition's hot spots on the voltage files of a power and IR
+run on the Release 1.0 layout (``signoff run signoff/idp_part.toml --only
+power,ir``, ``finish.def`` ``f7bc162cf67d``). It gave 74.2 mW and a worst drop
+of 2.74 mV (0.39%) on VDD and 2.86 mV (0.41%) on VSS, the figures of
+``runs/idp_signoff_4.rst``, and maps byte for byte the same as those above.
+Drops are against the typical corner's 0.7 V. Positions are in um in the
+upright partition, with the port edge north, and a cell's position is its
+placed origin.
+
+The partition's grid was not changed, so its map before equals its map after.
+No IR fix touched it, and ``flow/idp_part/grid.tcl`` is the same as for the
+first layout, so no row below is fixed.
+
+Every row lies within 2.7 um of an M6 strap of each net, and those straps are
+the supply pins, so the drop is made in the M5 straps and the M1 and M2 rails.
+The macros' fixed figures take 57.5 of the 74.2 mW and enter at each macro's
+centre. Every clock gate is open in the virus window, and the 75 cells that
+draw more than 12 uW are all clock buffers and clock gates, so they mark most
+of the hot spots among the cells.
+
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| place                                        | drop              | cause                                          | fix, or why none                   |
++==============================================+===================+================================================+====================================+
+| send buffers' centres in all four slices     | 2.86 mV VSS       | each register file draws 8.55 mW (its          | none: about half the 0.8% share,   |
+| (``g_engine[e].u_send.u_rf``, y = 19.1 um)   | (0.41%), 2.74 mV  | Liberty's 5.5 mW of fixed clock energy and     | and it rests on the macros'        |
+|                                              | VDD (0.39%)       | leakage, and the 3 mW access figure), the most | typical-only figures. Closer       |
+|                                              |                   | of any macro. The analysis feeds it in at the  | straps over the macro would change |
+|                                              |                   | middle of the M4 bars, and over the 8.36 um    | the grid stage and so the released |
+|                                              |                   | wide macro only three M5 straps of each net    | layout                             |
+|                                              |                   | carry it up to M6                              |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| dedup tables' centres                        | 1.45 mV VDD       | 5.83 mW each (2.8 mW from Liberty and 3 mW of  | none needed                        |
+| (``g_engine[e].u_table.u_ram``, y = 23.3 um) | (0.21%), 1.42 mV  | access), taken up by five M5 straps of each    |                                    |
+|                                              | VSS (0.20%)       | net over the 16.72 um wide macro               |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| rows between the macros, where they end at a | 2.46 mV VDD       | the core's M5 straps stop at the macro halo,   | none: under the send buffers' drop |
+| table's halo; worst at the west end of slice | (0.35%), 1.97 mV  | and the 48.384 um slice is no whole number of  | and within the share. A strap at   |
+| 1's column,                                  | VSS (0.28%)       | strap pitches, so the first strap of each net  | the halo edge would change the     |
+| ``g_engine[1].u_engine.u_stage_gate.u_icg``  |                   | stands 4.1 to 4.9 um into the column. Each row | grid stage, and moving the gate    |
+| (66.7, 39.4)                                 |                   | end is fed from one side along the M1 and M2   | would change placement and the     |
+|                                              |                   | rails. Most ends carry little and stay under   | clock tree                         |
+|                                              |                   | 1.3 mV, but here a clock gate (14 uW, open     |                                    |
+|                                              |                   | through the virus window) stands on the first  |                                    |
+|                                              |                   | site                                           |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| east end of slice 3's column, by             | 1.89 mV VDD       | the VDD strap due at x = 184.5 um would cross  | none needed                        |
+| ``g_engine[3].u_send.u_rf``; leaf buffers    | (0.27%), 1.17 mV  | the send buffer's halo and is left out, so the |                                    |
+| ``clkbuf_leaf_104_clk`` and ``_105_clk``     | VSS               | last 5.4 um of these rows take VDD from the    |                                    |
+| (180.2, 33.2)                                |                   | west only. The VSS strap is kept, hence the    |                                    |
+|                                              |                   | lower VSS drop. Two BUFx12f of 18 uW each      |                                    |
+|                                              |                   | stand there                                    |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| rows over the send buffers, at the next      | 1.69 mV VSS       | the same one-sided row ends. The rows over     | none needed                        |
+| table's halo; worst at                       | (0.24%), 1.42 mV  | each send buffer end at the next slice's       |                                    |
+| ``clkbuf_leaf_0__05797_`` (143.2, 43.2) over | VDD               | table, which stands 8.4 um higher, and carry a |                                    |
+| ``g_engine[2].u_send.u_rf``                  |                   | leaf buffer and the drain's hold registers     |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| port edge by the spine, x = 80 to 115 um in  | 1.97 mV VDD       | the lane capture's port registers for the      | none: within the share, and the    |
+| the top rows; worst at                       | (0.28%), 1.90 mV  | broadcast bus and the leaf buffers near the    | port registers must stay at their  |
+| ``clkbuf_leaf_0__05836_`` (106.8, 87.2)      | VSS (0.27%)       | clock pin (x = 92.3 um) crowd the rows under   | pins for the 600 ps budgets        |
+|                                              |                   | the bus pins. The top 5 um there draw 4.6      |                                    |
+|                                              |                   | uW/um2, about twice the rest of the logic      |                                    |
+|                                              |                   | band. The grid is the same as elsewhere        |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+| large clock buffers and gates in the logic   | 1.78 mV VDD       | cells of 15 to 18 uW on neighbouring rows      | none needed                        |
+| band: ``clkbuf_2_2__f_clk`` and              | (0.25%), 1.69 mV  | between two M5 straps 5.4 um apart, with the   |                                    |
+| ``clkbuf_leaf_0_clk`` (120.3, 64.5),         | VSS; 1.75 mV VDD, | queues' clock gates beside them                |                                    |
+| ``u_drain.u_hold_gate.u_icg`` (154.2, 61.0)  | 1.62 mV VSS       |                                                |                                    |
++----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
+
+The ends of the logic band (x under 40 um or over 170 um) hold few cells and
+stay under 1.5 mV, and the lower rows of the logic columns (y under 30 um)
+stay under 0.9 mV. ``make ir-sum`` adds the partition's worst point, at the
+send buffers, to the top's worst at each instance wherever the two lie, so its
+sums are an upper bound. Since nothing in the partition was fixed, its timing
+is that of the released layout.
 
 Drop at each partition instance
 -------------------------------
