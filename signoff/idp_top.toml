@@ -37,7 +37,21 @@ lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_p
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_in is read only in shift mode, and scan_out, which the RTL ties low, is held at 0 by test_mode outside test mode"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_in is read only in shift mode, and scan_out[7:0], which the top's RTL ties low, is held at 0 by the patch's gates outside test mode"
+
+# The top's RTL passes the partitions' scan_out pins straight to scan_out[39:8], and
+# sign-off takes the partitions as black boxes, so it cannot see that they are tied low
+# in the partition's RTL. These 32 outputs are held at 0 outside test mode by the patch's
+# gates, which the four-state check judges on the netlists of both levels.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = [
+  "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]",
+  "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]",
+  "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]",
+  "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]"]
+stage = "layout"
+reason = "the RTL passes the partitions' chain outputs to these ports, and the patch adds a gate on test_mode to each; the partitions are black boxes here, so the RTL's tie-low inside them is out of sight"
 
 # PORTS
 [[allow]]
