@@ -268,16 +268,18 @@ routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
 IR_SCALE := 1.25
 IR_LIMIT_PCT := 3
 IR_INSTANCES := u_part0 u_part1 u_part2 u_part3
+# The typical corner's supply, at which sign-off analyses the drop.
+IR_SUPPLY_V := 0.7
 
 ir-sum:
 	@tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(BUILD)/signoff/idp_part/ir "$(IR_INSTANCES)" \
-	  $(IR_SCALE) $(IR_LIMIT_PCT)
+	  $(IR_SCALE) $(IR_LIMIT_PCT) $(IR_SUPPLY_V)
 
 case-ir_sum_drop:
 	@tclsh tests/cases/ir_sum_drop/plant.tcl $(BUILD)/signoff/idp_part/ir $(CASE_BUILD)/ir_sum_drop/partition
 	@tests/cases/expect_failure.sh tests/cases/ir_sum_drop $(CASE_BUILD)/ir_sum_drop/log \
 	  tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(CASE_BUILD)/ir_sum_drop/partition "$(IR_INSTANCES)" \
-	  $(IR_SCALE) $(IR_LIMIT_PCT)
+	  $(IR_SCALE) $(IR_LIMIT_PCT) $(IR_SUPPLY_V)
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own

@@ -207,15 +207,17 @@ Drop at each partition instance
 
 A cell in a partition sees the top's drop at the instance and the partition's
 own drop. ``make ir-sum`` adds the two from the sign-off runs' voltage files
-and scales them to 1.25 times virus power, against 3%. In
-``runs/idp_signoff_4.rst``:
+and scales them to 1.25 times virus power, against 3%. Drops count from the
+typical corner's 0.7 V supply. Release 1.0 counted them from the highest
+voltage in the top's VDD file, 0.69993 V, which left out 0.07 mV (0.01%) on VDD.
+In ``runs/release_1_1.rst``:
 
 =============  =================  =================  ===============  ===============
 instance       VDD at virus       VSS at virus       VDD x1.25        VSS x1.25
 =============  =================  =================  ===============  ===============
-``u_part0``    0.37% + 0.38%      0.45% + 0.41%      0.94%            1.08%
-``u_part1``    0.31% + 0.38%      0.45% + 0.41%      0.87%            1.07%
-``u_part2``    0.38% + 0.38%      0.46% + 0.41%      0.95%            1.09%
-``u_part3``    0.39% + 0.38%      0.43% + 0.41%      0.96%            1.05%
-top alone      1.33%              1.51%              1.66%            1.89%
+``u_part0``    0.38% + 0.39%      0.45% + 0.41%      0.97%            1.08%
+``u_part1``    0.32% + 0.39%      0.45% + 0.41%      0.89%            1.07%
+``u_part2``    0.39% + 0.39%      0.46% + 0.41%      0.98%            1.09%
+``u_part3``    0.40% + 0.39%      0.43% + 0.41%      0.99%            1.05%
+top alone      1.34%              1.51%              1.67%            1.89%
 =============  =================  =================  ===============  ===============

@@ -1,16 +1,17 @@
 # Static IR at each partition instance: the top's worst drop at the instance's supply
 # pins plus the partition's own worst drop, per rail, scaled to 1.25 times virus power.
-#   tclsh scripts/ir_sum.tcl TOP_IR_DIR PARTITION_IR_DIR "INSTANCES" SCALE LIMIT_PCT
+#   tclsh scripts/ir_sum.tcl TOP_IR_DIR PARTITION_IR_DIR "INSTANCES" SCALE LIMIT_PCT SUPPLY_V
 
-lassign $argv top_dir part_dir instances scale limit
-if {[llength $argv] != 5} {
-  puts "IR: usage: ir_sum.tcl TOP_IR_DIR PARTITION_IR_DIR INSTANCES SCALE LIMIT_PCT"
+lassign $argv top_dir part_dir instances scale limit supply
+if {[llength $argv] != 6 || ![string is double -strict $supply] || $supply <= 0} {
+  puts "IR: usage: ir_sum.tcl TOP_IR_DIR PARTITION_IR_DIR INSTANCES SCALE LIMIT_PCT SUPPLY_V"
   exit 2
 }
 
 # VOLTAGE FILES
-# Each row is instance, terminal, layer, x, y and voltage. The supply is the highest
-# VDD voltage of the top, which its sources hold.
+# Each row is instance, terminal, layer, x, y and voltage. Drops are taken from the
+# analysis' supply voltage, not from the highest voltage in a file, since no instance
+# pin of the top sits exactly at its sources.
 proc read_voltages {file} {
   if {![file readable $file]} {
     puts "IR: $file is missing"
@@ -40,13 +41,11 @@ proc read_voltages {file} {
 }
 
 set top VDD
-set supply -Inf
 foreach {instance volts} [read_voltages [file join $top_dir VDD.voltage.csv]] {
-  set supply [expr {max($supply, $volts)}]
-}
-if {$supply <= 0} {
-  puts "IR: no supply voltage in the top's VDD file"
-  exit 1
+  if {$volts > $supply} {
+    puts "IR: the top's VDD file holds $volts V, above the supply of $supply V"
+    exit 1
+  }
 }
 puts [format "IR: supply %.3f V, scale %s, limit %s%%" $supply $scale $limit]
 
