@@ -24,12 +24,12 @@ record                                        stage reached       WNS     TNS   
 ``idp_eco_stage_1.rst`` (partition, after)    ECO, extracted      +18.7   0      +10.1  0         0    4,907
 ``idp_eco_stage_1.rst`` (top, rebuilt)        route, extracted    -8.0           +11.4  0         0
 ``idp_eco_stage_1.rst`` (top, after)          ECO, extracted      +13.0   0      +11.4  0         0    4,854
-``idp_part_outline_3.rst`` (partition)       sign-off            +22.2   0      +2.4   0         0    4,932
-``idp_part_outline_3.rst`` (top)             sign-off            +31.3   0      +9.1   2 edges   0    4,928
-``idp_signoff_4.rst`` (partition)            sign-off            +22.2   0      +7.3   0         0    4,932
-``idp_signoff_4.rst`` (top)                  sign-off            +45.1   0      +9.9   2 edges   0    4,767
-``release_1.rst`` (partition)                release             +22.2   0      +7.3   0         0    4,932
-``release_1.rst`` (top)                      release             +45.1   0      +9.9   2 edges   0    4,767
-``idp_top_patch_1.rst`` (patch stage)        patch, extracted    +38.7   0      +10.1            0    4,770
-``idp_top_patch_1.rst`` (top)                sign-off            +43.5   0      +9.9   2 edges   0    4,770
+``idp_part_outline_3.rst`` (partition)        sign-off            +22.2   0      +2.4   0         0    4,932
+``idp_part_outline_3.rst`` (top)              sign-off            +31.3   0      +9.1   2 edges   0    4,928
+``idp_signoff_4.rst`` (partition)             sign-off            +22.2   0      +7.3   0         0    4,932
+``idp_signoff_4.rst`` (top)                   sign-off            +45.1   0      +9.9   2 edges   0    4,767
+``release_1.rst`` (partition)                 release             +22.2   0      +7.3   0         0    4,932
+``release_1.rst`` (top)                       release             +45.1   0      +9.9   2 edges   0    4,767
+``idp_top_patch_1.rst`` (patch stage)         patch, extracted    +38.7   0      +10.1            0    4,770
+``idp_top_patch_1.rst`` (top)                 sign-off            +43.5   0      +9.9   2 edges   0    4,770
 ============================================  ==================  ======  =====  =====  ========  ===  =========
