@@ -284,7 +284,7 @@ case-ir_sum_drop:
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing \
   ir-sum virus-check power-virus notch-access
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
-  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced
+  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)

@@ -65,11 +65,25 @@ SDC_CHECK_LIMIT_PS := 1.0
 signoff_timing_inputs = signoff/$(1).toml $(BUILD)/$(1)/$(call final_stage,$(1)).odb $($(1)_MODE_SDC) \
   $(filter $(BUILD)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call corner_macro_lib,$(1),$(corner))))
 
+# HAND-OFF TIMING MODELS
+# Written from the hand-off SPEF and the main mode's hand-off SDC of the same corner, one
+# session a corner. A level with a hardened block inside reads that block's hand-off
+# model of the corner, where its own flow and sign-off read the abstract's.
+handoff_macro_lib = $(foreach lib,$($(1)_MACRO_LIB),$(if $(filter $(BUILD)/%/abstract/$(notdir $(lib)),$(lib)),$(patsubst \
+  %/abstract/,%/views/,$(dir $(lib)))$(patsubst %_ss.lib,%_$(2).lib,$(notdir $(lib))),$(lib)))
+HANDOFF_MODEL_SDC = $(BUILD)/$(1)/views/$(1)_$(firstword $(call handoff_modes,$(1)))_$(2).sdc
+
+# The check times every port arc of the hand-off netlist with the hand-off SPEF at each
+# corner and fails on a model arc that is optimistic by more than the limit. The
+# abstract's model is set beside it.
+MODEL_CHECK_LIMIT_PS := 2.0
+MODEL_CHECK_LOAD_FF := 5
+
 # $(call handoff_views,level) lists LEVEL|VIEW|TARGET|SOURCE|NAME for each view.
 handoff_views = \
   $(1)|gds|gds-$(1)|$(BUILD)/$(1)/$(call final_stage,$(1)).gds|$(1).gds \
   $(1)|lef|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1).lef|$(1).lef \
-  $(foreach corner,ss tt ff,$(1)|lib_$(corner)|abstract-$(1)|$(BUILD)/$(1)/abstract/$(1)_$(corner).lib|$(1)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)|lib_$(corner)|handoff-models-$(1)|$(BUILD)/$(1)/views/$(1)_$(corner).lib|$(1)_$(corner).lib) \
   $(1)|netlist|$(call final_stage,$(1))-$(1)|$(BUILD)/$(1)/$(call final_stage,$(1)).v|$(1).v \
   $(1)|scan_chains|place-$(1)|$(BUILD)/$(1)/reports/detail_place.chains|$(1)_scan_chains.txt \
   $(foreach model,$(EXTRACTION_MODELS),$(1)|spef_rc$(model)|extract-$(1)|$(BUILD)/$(1)/views/$(1)_rc$(model).spef|$(1)_rc$(model).spef) \
@@ -81,7 +95,7 @@ IR_MAP_PITCH_idp_part := 0.5
 IR_MAP_PITCH_idp_top := 1.0
 
 handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) place-$(1) extract-$(1) ir-maps-$(1) \
-  handoff-sdc-$(1) check-handoff-sdc-$(1)
+  handoff-sdc-$(1) handoff-models-$(1) check-handoff-sdc-$(1) check-handoff-models-$(1)
 
 define handoff_rules
 extract-$(1): $(foreach model,$(EXTRACTION_MODELS),$(BUILD)/$(1)/views/$(1)_rc$(model).spef)
@@ -104,6 +118,10 @@ $(SIGNOFF_TIMING)/$(1)/report.json: $(call signoff_timing_inputs,$(1))
 
 check-handoff-sdc-$(1): $(patsubst %.sdc,%.check,$(call handoff_sdc,$(1)))
 
+handoff-models-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+check-handoff-models-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).check)
+
 # The maps are drawn from the voltages of the level's last sign-off run, at the scale of
 # the maps under doc/images/ir.
 ir-maps-$(1): $(BUILD)/$(1)/views/$(1)_vdd.png $(BUILD)/$(1)/views/$(1)_vss.png
@@ -118,10 +136,41 @@ $(BUILD)/$(1)/views/$(1)_vss.png: $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv scrip
 	@$$(call logged,$(1),ir_map_vss,python3 scripts/ir_map.py $$< VSS $$@ --pitch $$(IR_MAP_PITCH_$(1)))
 	@head -1 $(BUILD)/$(1)/logs/ir_map_vss.log
 
-.PHONY: extract-$(1) ir-maps-$(1) handoff-sdc-$(1) check-handoff-sdc-$(1)
+.PHONY: extract-$(1) ir-maps-$(1) handoff-sdc-$(1) handoff-models-$(1) check-handoff-sdc-$(1) check-handoff-models-$(1)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# TIMING MODELS AND THEIR CHECK
+# $(call handoff_corner_rules,level,corner)
+define handoff_corner_rules
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/$(call final_stage,$(1)).odb $(call HANDOFF_MODEL_SDC,$(1),$(2)) \
+  $(call HANDOFF_SPEF,$(1)) flow/lib/handoff_model.tcl $(filter $(BUILD)/%,$(call handoff_macro_lib,$(1),$(2)))
+	@echo "$(1): hand-off timing model $(2)"
+	@$$(call logged,$(1),handoff_model_$(2),$$(call block_env,$(1)) MACRO_LIB="$(call handoff_macro_lib,$(1),$(2))" \
+	  LIBERTY="$$(HANDOFF_LIBERTY_$(2))" CORNER=$(2) STAGE_INPUT=$(BUILD)/$(1)/$(call final_stage,$(1)).odb \
+	  SDC_FILE=$(call HANDOFF_MODEL_SDC,$(1),$(2)) SPEF_FILE=$(call HANDOFF_SPEF,$(1)) MODEL_FILE=$$@ \
+	  $$(RUN_ROUTER) flow/lib/handoff_model.tcl)
+	@grep -h '^MODEL:' $(BUILD)/$(1)/logs/handoff_model_$(2).log
+
+$(BUILD)/$(1)/views/$(1)_$(2).arcs: $(call handoff_netlist,$(1)) $(call HANDOFF_MODEL_SDC,$(1),$(2)) $(call HANDOFF_SPEF,$(1)) \
+  scripts/check_handoff_models.tcl $(filter $(BUILD)/%,$(call handoff_macro_lib,$(1),$(2)))
+	@echo "$(1): port arcs of the netlist at $(2)"
+	@$$(call logged,$(1),model_arcs_$(2),LIBERTY="$$(HANDOFF_LIBERTY_$(2))" MACRO_LIB="$(call handoff_macro_lib,$(1),$(2))" \
+	  NETLIST=$(call handoff_netlist,$(1)) DESIGN_TOP=$($(1)_TOP) SPEF_FILE=$(call HANDOFF_SPEF,$(1)) \
+	  SDC_FILE=$(call HANDOFF_MODEL_SDC,$(1),$(2)) ARC_FILE=$$@ sta -no_splash -exit -threads $$(THREADS) scripts/check_handoff_models.tcl)
+	@grep -h '^MODELS:' $(BUILD)/$(1)/logs/model_arcs_$(2).log
+
+$(BUILD)/$(1)/views/$(1)_$(2).check: $(BUILD)/$(1)/views/$(1)_$(2).arcs $(BUILD)/$(1)/views/$(1)_$(2).lib \
+  $(BUILD)/$(1)/abstract/$(1)_$(2).lib scripts/compare_models.py
+	@python3 scripts/compare_models.py --arcs $$< --model $(BUILD)/$(1)/views/$(1)_$(2).lib \
+	  --old-model $(BUILD)/$(1)/abstract/$(1)_$(2).lib --load $$(MODEL_CHECK_LOAD_FF) --limit-ps $$(MODEL_CHECK_LIMIT_PS) \
+	  --label "$(1) $(2)" > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
 
 # CONSTRAINTS AND THEIR CHECK
 # $(call handoff_sdc_rules,level,mode)
@@ -217,4 +266,12 @@ case-handoff_sdc_sourced: $(BUILD)/idp_part/views/idp_part_func_ss.sdc $(call ha
 	  DESIGN_TOP=idp_part SPEF_FILE=$(call HANDOFF_SPEF,idp_part) HANDOFF_SDC=$(CASE_BUILD)/handoff_sdc_sourced/idp_part_func.sdc \
 	  SLACK_FILE=$(CASE_BUILD)/handoff_sdc_sourced/slacks sta -no_splash -exit -threads $(THREADS) scripts/check_handoff_sdc.tcl
 
-.PHONY: case-handoff_sdc_sourced
+# A model arc 3.5 ps optimistic must fail the model check.
+case-handoff_model_optimistic: $(BUILD)/idp_part/views/idp_part_ss.lib $(BUILD)/idp_part/views/idp_part_ss.arcs
+	@tclsh tests/cases/handoff_model_optimistic/plant.tcl $< $(CASE_BUILD)/handoff_model_optimistic/idp_part_ss.lib
+	@tests/cases/expect_failure.sh tests/cases/handoff_model_optimistic $(CASE_BUILD)/handoff_model_optimistic/log \
+	  python3 scripts/compare_models.py --arcs $(BUILD)/idp_part/views/idp_part_ss.arcs \
+	  --model $(CASE_BUILD)/handoff_model_optimistic/idp_part_ss.lib --load $(MODEL_CHECK_LOAD_FF) \
+	  --limit-ps $(MODEL_CHECK_LIMIT_PS) --label "idp_part ss"
+
+.PHONY: case-handoff_sdc_sourced case-handoff_model_optimistic

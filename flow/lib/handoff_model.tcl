@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] design.tcl]
+
+set_thread_count $::env(THREADS)
+read_libraries
+read_db $::env(STAGE_INPUT)
+
+# The hand-off SDC leaves out the port drivers under this flag, since the model would
+# count the clock port's driver into every arc.
+set ::abstract_view 1
+read_constraints $::env(SDC_FILE)
+read_spef $::env(SPEF_FILE)
+
+set top $::env(DESIGN_TOP)
+file mkdir [file dirname $::env(MODEL_FILE)]
+write_timing_model -library_name ${top}_$::env(CORNER) -cell_name $top $::env(MODEL_FILE)
+puts "MODEL: $::env(MODEL_FILE) from [file tail $::env(SPEF_FILE)] and [file tail $::env(SDC_FILE)]"
