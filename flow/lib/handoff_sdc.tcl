@@ -30,7 +30,8 @@ close $channel
 # budget. A -max budget then counts from the late arrival at that pin and a -min budget
 # from the early one. The hand-off gives these as figures, one file a corner: no one
 # register came within 1 ps of the helper's picks at both SS and FF in the top's shift
-# mode. Returns {corner {register early late}} in the session's time unit.
+# mode. The arrivals are measured by the helper's own procs, so that the register is
+# the one it picks. Returns {corner {register early late}} in the session's time unit.
 proc reference_arrivals {clock corners} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
@@ -58,7 +59,7 @@ proc reference_arrivals {clock corners} {
       lappend ranked [list [expr {abs($middle - [dict get $means $corner])}] $pin]
     }
     if {![llength $ranked]} {
-      error "HANDOFF_SDC: $name reaches no register upright at $corner"
+      error "HANDOFF_SDC: $name reaches no register on a rising edge at $corner"
     }
     set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
     dict set found $corner [list $pin [sta::time_sta_ui [dict get $arrivals $pin $corner min]] \
