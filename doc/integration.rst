@@ -39,6 +39,10 @@ slack, func                      setup +45.1 ps at SS, hold +9.9 ps at FF       
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
 wire, SPEF                       top 37,794 nets of 90.09 pF, partition 35,209 of 39.99 pF  ``runs/handoff_2.rst``
+port slacks of the hand-off SDC  within 0.05 ps of sign-off on every port path, both      ``runs/handoff_3.rst``
+                                 levels, modes and corners
+model arcs against the netlist   at most 0.30 ps optimistic on the partition and 1.16 ps    ``runs/handoff_3.rst``
+                                 on the top
 DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================
 
@@ -54,11 +58,11 @@ view                 file                                    notes
 ===================  ======================================  ==================================================
 GDS                  ``idp_top.gds``                         the partitions' GDS merged in, SRAM cells empty
 abstract             ``idp_top.lef``                         see Outline and Power
-timing models        ``idp_top_ss.lib``, ``_tt``, ``_ff``    mode ``func``, one session a corner
+timing models        ``idp_top_ss.lib``, ``_tt``, ``_ff``    from the SPEF and SDC below, a session a corner
 netlist              ``idp_top.v``                           final, ``idp_part`` as a cell
 scan chains          ``idp_top_scan_chains.txt``             length, inversion, first and last flop a chain
 parasitics           ``idp_top_rc0.spef``                    the kit's one extraction model, for SS, TT and FF
-constraints          ``idp_top_func.sdc``, ``_shift.sdc``    one file a mode
+constraints          ``idp_top_func_ss.sdc`` and so on       a file a mode and corner, read on its own
 IR maps              ``idp_top_ir_vdd.png``, ``_vss.png``    static drop at virus power
 virus activity       ``idp_top_virus.saif``                   the workload's virus window, ``make activity``
 ===================  ======================================  ==================================================
@@ -67,10 +71,38 @@ The partition has the same set. Its views serve hierarchical timing and IR insid
 top, and the chip needs only the top's.
 
 The SPEF is extracted as sign-off extracts it, with the kit's via resistances, and the
-top's equals sign-off's file but for its date line. The timing models were written from the flow's own
-extraction, which reads 6 to 9% more wire capacitance. The SDC files source the sign-off
-helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which references each port budget
-to the register whose clock arrival lies nearest the mean.
+top's equals sign-off's file but for its date line. The timing models are written from
+the same SPEF and the ``func`` SDC of their corner, and the top's model reads the
+partition's hand-off model of the same corner. Their setup and hold arcs hold the
+block's derates (5%, and 10% on the SRAMs), while the clock-to-output arcs hold none,
+because the chip's timer derates the delays of a cell but not its checks. None of them
+holds clock uncertainty.
+
+The SDC files need no other file. The committed constraints count each port budget from
+the clock's arrival at the register nearest its mean arrival, which sign-off's helper
+finds on the layout at each corner. That register differs between corners, and no one
+register of the top comes within 1 ps of sign-off's at both SS and FF in shift mode, so
+the hand-off gives the budgets as figures from the clock's edge, one file a mode and
+corner (``idp_top_shift_ff.sdc``). An input's ``-max`` delay is its budget after the
+register's late clock arrival and its ``-min`` delay its budget after the early one, and
+an output's delays are its budget before them, so they can be negative. Each file names
+the register and its arrivals in a comment. The files propagate their clocks themselves,
+and they set the port drivers unless ``::abstract_view`` is 1, as the models are
+written.
+
+``make handoff`` checks both against the layout:
+
+- Each SDC, read alone with the netlist and SPEF in a fresh OpenSTA session at its
+  corner, must give every path that starts or ends at a port within 1 ps of sign-off's
+  slack.
+- No arc of a model (setup, hold, earliest and latest clock to output) may be more than
+  2 ps optimistic against the timing of the netlist with the SPEF at its corner, at
+  zero slew and a 5 fF load.
+
+The kit's clock gates have a ``when`` condition on their falling clock arc, under which
+OpenSTA stops the clock at every gate in shift mode. Sign-off and the check read the
+gates without it. A timer that keeps the condition loses the registers behind the clock
+gates in that mode.
 
 Outline
 -------
@@ -172,7 +204,8 @@ rather than by the SDC.
 Port budgets
 ------------
 
-Budgets are outside delays, taken from the mean clock arrival at the top's registers.
+Budgets are outside delays, taken from the mean clock arrival at the top's registers,
+which the hand-off SDC gives as figures at each corner (Views).
 Minimum delays are 0 throughout. Every input is driven by BUFx4_ASAP7_75t_L and every
 output loaded with 5 fF. Uncertainty is 30 ps for setup and 10 ps for hold, and every
 cell and net delay carries a 5% derate, 10% on the SRAMs.
@@ -252,5 +285,3 @@ Estimates
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   extracted no device, and traced the partitions only to their pins. The kit has no
   antenna rules either.
-- The timing models were made from the flow's extraction, the SPEF from sign-off's. The
-  two differ by the 6 to 9% of wire capacitance noted under Views.
