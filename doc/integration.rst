@@ -79,10 +79,10 @@ because the chip's timer derates the delays of a cell but not its checks. None o
 holds clock uncertainty.
 
 The SDC files need no other file. The committed constraints count each port budget from
-the clock's arrival at the register nearest its mean arrival, which sign-off's helper
-finds on the layout at each corner. That register differs between corners, and no one
-register of the top comes within 1 ps of sign-off's at both SS and FF in shift mode, so
-the hand-off gives the budgets as figures from the clock's edge, one file a mode and
+the clock's arrival at the register nearest its mean arrival, which sign-off's budget
+script finds on the layout at each corner. That register differs between corners, and no
+one register of the top comes within 1 ps of sign-off's at both SS and FF in shift mode,
+so the hand-off gives the budgets as figures from the clock's edge, one file a mode and
 corner (``idp_top_shift_ff.sdc``). An input's ``-max`` delay is its budget after the
 register's late clock arrival and its ``-min`` delay its budget after the early one, and
 an output's delays are its budget before them, so they can be negative. Each file names

@@ -45,9 +45,9 @@ $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@echo "$*: the condition taken off $$(diff $< $@ | grep -c '^<') clock gate arcs"
 
 # HAND-OFF CONSTRAINTS
-# The committed SDC files source sign-off's budget helper, which the chip does not have.
+# The committed SDC files source sign-off's budget script, which the chip does not have.
 # The hand-off's are written in a session that loads the final layout with the hand-off
-# SPEF and the macros' views of sign-off at every corner. The helper's reference is
+# SPEF and the macros' views of sign-off at every corner. The script's reference is
 # resolved there, and each mode gets one file a corner with the budgets as figures.
 handoff_sdc_env = MACRO_LEF="$($(1)_MACRO_LEF)" DEF_FILE=$(BUILD)/$(1)/$(call final_stage,$(1)).def \
   SPEF_FILE=$(call HANDOFF_SPEF,$(1)) CORNERS="$(HANDOFF_CORNERS)" \

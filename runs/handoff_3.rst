@@ -3,7 +3,7 @@ Self-contained hand-off constraints and models from the hand-off SPEF
 
 The hand-off of release 1.0 (``runs/release_1.rst``) had two faults that a chip team
 would meet at once. Its SDC files were copies of ``constraints/idp_*/{func,shift}.sdc``,
-which source sign-off's budget helper by an absolute path on this machine and count the
+which source sign-off's budget script by an absolute path on this machine and count the
 port budgets from ``at_mean_arrival``. Its timing models were written from the router's
 own extraction (``build/LEVEL/LEVEL.spef``), which reads 6 to 9% more wire capacitance
 than the hand-off SPEF beside them. ``make handoff`` now writes both from the final
@@ -14,20 +14,20 @@ was recomputed equal.
 Constraints
 -----------
 
-In a sign-off session the helper picks, at each corner, the register whose clock arrives
-nearest the mean of all registers, and every budget becomes a delay against that
+In a sign-off session the budget script picks, at each corner, the register whose clock
+arrives nearest the mean of all registers, and every budget becomes a delay against that
 register's clock pin (``-reference_pin``). A ``-max`` delay counts from the pin's late
 arrival and a ``-min`` delay from its early one. The picked register differs between
 corners. One register for all corners reproduced sign-off within 1 ps in ``func``, but
 in the top's ``shift`` mode the best single register missed sign-off's arrivals by 1.17
-ps at FF, and the helper's own pick in a session of all three corners put the port
+ps at FF, and the script's own pick in a session of all three corners put the port
 slacks 2.1 ps off. A ``-max`` and a ``-min`` delay on one port cannot count from two
 registers either, because OpenSTA keeps one reference pin for each port and clock edge.
 
 The hand-off therefore gives the budgets as figures from the clock's edge, one file a
 mode and corner (``flow/lib/handoff_sdc.tcl``, ``make handoff-sdc-LEVEL``). The session
 loads the final DEF with the hand-off SPEF at SS, TT and FF and the macros' views that
-sign-off reads, reads the committed SDC, and repeats the helper's pick for each corner.
+sign-off reads, reads the committed SDC, and repeats the script's pick for each corner.
 An input's delay becomes its budget plus the register's arrival, and an output's its
 budget minus it. The file keeps the committed text otherwise, with its clocks
 propagated and its port drivers under the same ``::abstract_view`` guard as the
@@ -73,10 +73,10 @@ idp_top   shift  TT      3,690                0.03 ps              not run
 idp_top   shift  FF      3,690                0.03 ps              not run
 ========  =====  ======  ===================  ===================  ==========================
 
-The last column reads the committed SDC in the same session. The helper is found on this
-machine, but without the flow's flag the clocks stay ideal and the budgets count from
-the clock's edge. The worst cases are the resets, whose ``set_max_delay
--ignore_clock_latency`` bound then loses the top's clock insertion, and the scan inputs.
+The last column reads the committed SDC in the same session. The budget script is
+found on this machine, but without the flow's flag the clocks stay ideal and the budgets
+count from the clock's edge. The worst cases are the scan inputs and the resets, whose
+bound (``set_max_delay -ignore_clock_latency``) then loses the top's clock insertion.
 
 Timing models
 -------------

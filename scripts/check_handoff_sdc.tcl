@@ -1,5 +1,5 @@
-# A chip's timer reads the hand-off views alone: no flow library, no helper, no flag.
-# A file that sources another fails even where that file exists, as the helper does here.
+# A chip's timer reads the hand-off views alone: no flow library, no budget script, no flag.
+# A file that sources another fails even where that file exists, as sign-off's budget script does here.
 set channel [open $::env(HANDOFF_SDC)]
 set sourced [regexp -all -inline -line {^\s*source\s+\S+} [read $channel]]
 close $channel

@@ -25,12 +25,12 @@ set text [read $channel]
 close $channel
 
 # REFERENCE ARRIVALS
-# Sign-off times each corner in a session of its own, where the helper makes the
+# Sign-off times each corner in a session of its own, where the budget script makes the
 # register whose clock arrives nearest that corner's mean the reference pin of every
 # budget. A -max budget then counts from the late arrival at that pin and a -min budget
 # from the early one. The hand-off gives these as figures, one file a corner: no one
-# register came within 1 ps of the helper's picks at both SS and FF in the top's shift
-# mode. The arrivals are measured by the helper's own procs, so that the register is
+# register came within 1 ps of the script's picks at both SS and FF in the top's shift
+# mode. The arrivals are measured by the script's own procs, so that the register is
 # the one it picks. Returns {corner {register early late}} in the session's time unit.
 proc reference_arrivals {clock corners} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -73,10 +73,10 @@ foreach {line indent variable clock} [regexp -all -inline -line {^(\s*)set\s+(\w
   dict set budgets $variable [list $clock [reference_arrivals $clock $corners]]
 }
 if {[llength [regexp -all -inline {at_mean_arrival} $text]] != [dict size $budgets]} {
-  error "HANDOFF_SDC: $::env(SDC_FILE) calls the helper outside a plain 'set VARIABLE \[at_mean_arrival CLOCK\]'"
+  error "HANDOFF_SDC: $::env(SDC_FILE) calls the budget script outside a plain 'set VARIABLE \[at_mean_arrival CLOCK\]'"
 }
 
-# HELPER AND SESSION FLAGS
+# BUDGET SCRIPT AND SESSION FLAGS
 set kept {}
 foreach line [split $text \n] {
   if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
