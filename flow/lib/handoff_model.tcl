@@ -4,8 +4,8 @@ set_thread_count $::env(THREADS)
 read_libraries
 read_db $::env(STAGE_INPUT)
 
-# The hand-off SDC leaves out the port drivers under this flag, since the model would
-# count the clock port's driver into every arc.
+# The hand-off SDC sets the port drivers unless this flag is set. The models are written
+# without them, as the abstract's are, since the chip's timer drives the ports itself.
 set ::abstract_view 1
 read_constraints $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
