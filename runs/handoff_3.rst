@@ -50,11 +50,12 @@ The generator and the check read copies of the sequential libraries without it
 for byte.
 
 The check (``make check-handoff-sdc-LEVEL``) reads each file in a fresh OpenSTA session
-(``sta``) with the liberty files, the hand-off netlist and SPEF, and nothing else. It
-takes the slack of every endpoint, and compares each path that starts or ends at a port
-with sign-off's slack for that endpoint in ``signoff run signoff/LEVEL.toml --only
-timing --out build/signoff_timing/LEVEL``, and the report's four slack items of the mode
-and corner. Every difference must stay within 1 ps.
+(``sta``) with the liberty files, the hand-off netlist and SPEF, and nothing else, and
+fails on a file that sources another. It takes the slack of every endpoint and compares
+each path that starts or ends at a port with sign-off's slack for that endpoint, from
+the endpoint list of ``signoff run signoff/LEVEL.toml --only timing --out
+build/signoff_timing/LEVEL`` (``timing/MODE/CORNER/sta.tsv``), and the report's four
+slack items of the mode and corner. Every difference must stay within 1 ps.
 
 ========  =====  ======  ===================  ===================  ==========================
 level     mode   corner  port paths compared  hand-off SDC, worst  committed SDC, fresh session
@@ -155,16 +156,17 @@ Both are in ``OWN_CASES``.
 Times
 -----
 
-``make handoff`` ran at commit d62c93e with the two sign-off timing runs already made,
-and passed with all 34 views in ``build/handoff``::
+``make handoff`` passed at commit 820dba9, with the two sign-off timing runs already
+made, and wrote all 34 views to ``build/handoff``::
 
     PORT_SLACKS: pass idp_top shift ff, 3690 port paths within 1 ps of sign-off
     MODELS: pass idp_top ff, 5116 arcs, none optimistic by more than 2 ps
     handoff: 34 views in build/handoff, manifest build/handoff/MANIFEST.rst
 
-It took 14 minutes 50 seconds, in which it wrote both GDS files and every hand-off SDC,
-model and check anew, and 48 seconds when run again with nothing to redo (the virus
-activity is simulated each time).
+It took 16 minutes, in which it wrote every hand-off SDC, model and check anew. At
+commit e490b8f, which changed a comment of the model script, it rewrote the models and
+their checks in 3 minutes, and with nothing to redo it takes 48 seconds (the virus
+activity is simulated each time). The planted cases take a few seconds each.
 
 =====================================================  ========  ========
 step                                                   idp_part  idp_top
