@@ -156,7 +156,7 @@ Both are in ``OWN_CASES``.
 Times
 -----
 
-``make handoff`` passed at commit 820dba9, with the two sign-off timing runs already
+``make handoff`` passed at commit b098d63, with the two sign-off timing runs already
 made, and wrote all 34 views to ``build/handoff``::
 
     PORT_SLACKS: pass idp_top shift ff, 3690 port paths within 1 ps of sign-off
@@ -164,7 +164,7 @@ made, and wrote all 34 views to ``build/handoff``::
     handoff: 34 views in build/handoff, manifest build/handoff/MANIFEST.rst
 
 It took 16 minutes, in which it wrote every hand-off SDC, model and check anew. At
-commit e490b8f, which changed a comment of the model script, it rewrote the models and
+commit 9af35cf, which changed a comment of the model script, it rewrote the models and
 their checks in 3 minutes, and with nothing to redo it takes 48 seconds (the virus
 activity is simulated each time). The planted cases take a few seconds each.
 
