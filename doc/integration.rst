@@ -39,7 +39,7 @@ slack, func                      setup +45.1 ps at SS, hold +9.9 ps at FF       
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
 wire, SPEF                       top 37,794 nets of 90.09 pF, partition 35,209 of 39.99 pF  ``runs/handoff_2.rst``
-port slacks of the hand-off SDC  within 0.05 ps of sign-off on every port path, both      ``runs/handoff_3.rst``
+port slacks of the hand-off SDC  within 0.05 ps of sign-off on every port path, both        ``runs/handoff_3.rst``
                                  levels, modes and corners
 model arcs against the netlist   at most 0.30 ps optimistic on the partition and 1.16 ps    ``runs/handoff_3.rst``
                                  on the top
