@@ -188,12 +188,9 @@ Not checked
 - The models in a chip-level timing run. Only their port arcs at zero slew and a 5 fF
   load were held to the netlist. Other slews and loads are the writer's tables.
 - Arcs of ports under case analysis or an exception, listed above.
-- The hand-off SDC in a timer other than OpenSTA, and the top's ECO, which has not been
-  made yet.
-- The build held no sign-off results, so the IR maps and the power rows of
-  ``FIGURES.rst`` in this run come from ``signoff run ... --only power,ir``, made for
-  the hand-off alone. There the top's power left out its four partitions (73.4 mW,
-  where release 1.0 read 370.1 mW with them) and its drop read 1.21% on VDD and 1.49%
-  on VSS, against 1.34% and 1.51%. These views are not changed by this work, and they must be
-  drawn again from a whole sign-off run of the top before the hand-off is shipped. A
-  whole run was not made here, because it needs up to 30 GB.
+- The hand-off SDC in a timer other than OpenSTA.
+- The IR maps and power rows of this run's ``FIGURES.rst`` came from ``signoff run
+  ... --only power,ir`` made for the hand-off alone, in which the top's power left out
+  its four partitions (73.4 mW, where release 1.0 read 370.1 mW with them). The
+  hand-off of release 1.1 was made after whole release runs of both levels, on the
+  patched top, and both checks passed there too (``runs/release_1_1.rst``).

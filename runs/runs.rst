@@ -32,4 +32,6 @@ record                                        stage reached       WNS     TNS   
 ``release_1.rst`` (top)                       release             +45.1   0      +9.9   2 edges   0    4,767
 ``idp_top_patch_1.rst`` (patch stage)         patch, extracted    +38.7   0      +10.1            0    4,770
 ``idp_top_patch_1.rst`` (top)                 sign-off            +43.5   0      +9.9   2 edges   0    4,770
+``release_1_1.rst`` (partition)               release             +22.2   0      +7.3   0         0    4,932
+``release_1_1.rst`` (top)                     release             +43.5   0      +9.9   2 edges   0    4,770
 ============================================  ==================  ======  =====  =====  ========  ===  =========

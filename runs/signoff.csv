@@ -21,7 +21,7 @@ idp_top,bench_one_owner_cycles,1024
 idp_top,bench_pass_cycles,266
 idp_top,bench_virus_end_ns,2515
 idp_top,bench_virus_start_ns,685
-idp_top,cell_area_um2,4766.65
+idp_top,cell_area_um2,4770.15
 idp_top,core_area_um2,162445
 idp_top,die_area_um2,162445
 idp_top,excepted_endpoints,2376
@@ -30,7 +30,7 @@ idp_top,hold_slack_ns,0.009881
 idp_top,max_delays_ns,2
 idp_top,period_ns,1
 idp_top,power_mw,370.075
-idp_top,setup_slack_ns,0.045074
+idp_top,setup_slack_ns,0.043459
 idp_top,synth_cells,21425
-idp_top,timed_endpoints,27614
-idp_top,wire_length_um,596868
+idp_top,timed_endpoints,27574
+idp_top,wire_length_um,597150
