@@ -28,20 +28,20 @@ signal pins                      425 west, 291 south, 302 notch west, 302 notch 
 supply pins                      M9 straps, 4,598 VDD and 4,522 VSS rectangles              ``runs/handoff_2.rst``
 metal past the outline           23 nm at the south and north edges                         ``runs/handoff_2.rst``
 bumps                            24 VDD and 24 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_2.rst``
-power, virus window (TT)         370.1 mW for the top with its partitions, 74.2 mW          ``runs/idp_signoff_4.rst``
+power, virus window (TT)         370.1 mW for the top with its partitions, 74.2 mW          ``runs/release_1_1.rst``
                                  a partition
 current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
-static IR, virus window          top 1.34% VDD and 1.51% VSS, partition 0.39% and 0.41%     ``runs/idp_signoff_4.rst``
-IR of both levels, 1.25 x virus  0.96% VDD and 1.09% VSS at the worst partition             ``runs/idp_signoff_4.rst``
+static IR, virus window          top 1.34% VDD and 1.51% VSS, partition 0.39% and 0.41%     ``runs/release_1_1.rst``
+IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_1.rst``
 mean arrival of ``clk``          479 ps SS, 344 ps TT, 267 ps FF                            ``runs/handoff_2.rst``
 mean arrival of ``pclk``         150 ps SS, 108 ps TT, 83 ps FF                             ``runs/handoff_2.rst``
-slack, func                      setup +45.1 ps at SS, hold +9.9 ps at FF                   ``runs/idp_signoff_4.rst``
+slack, func                      setup +43.5 ps at SS, hold +9.9 ps at FF                   ``runs/release_1_1.rst``
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
-wire, SPEF                       top 37,794 nets of 90.09 pF, partition 35,209 of 39.99 pF  ``runs/handoff_2.rst``
-port slacks of the hand-off SDC  within 0.05 ps of sign-off on every port path, both        ``runs/handoff_3.rst``
+wire, SPEF                       top 37,834 nets of 90.15 pF, partition 35,209 of 39.99 pF  ``runs/release_1_1.rst``
+port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_1.rst``
                                  levels, modes and corners
-model arcs against the netlist   at most 0.30 ps optimistic on the partition and 1.16 ps    ``runs/handoff_3.rst``
+model arcs against the netlist   at most 0.30 ps optimistic on the partition and 1.16 ps    ``runs/release_1_1.rst``
                                  on the top
 DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================
