@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the design of commit RELEASE_COMMIT. It is release 1.0 (commit b6d78b4,
+Release 1.1 is the design of commit 4aae94b. It is release 1.0 (commit b6d78b4,
 ``runs/release_1.rst``) with the scan output gates added by the patch stage on the
 released routed top (``runs/idp_top_patch_1.rst``), the self-contained hand-off
 constraints and the hand-off models from the hand-off extraction

@@ -13,7 +13,7 @@ register files in all.
 
 ## Status
 
-Release 1.1 is commit RELEASE_COMMIT (`runs/release_1_1.rst`). It is release 1.0
+Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`). It is release 1.0
 (commit b6d78b4, `runs/release_1.rst`) with one functional change made as an ECO on
 the released routed top, and a corrected hand-off.
 
