@@ -7,6 +7,11 @@ shift 2
 name=$(basename "$case_dir")
 mkdir -p "$(dirname "$log")"
 
+if [ ! -s "$case_dir/expect" ]; then
+  echo "$name: $case_dir/expect is missing or empty, so the case can't tell its fault from another"
+  exit 1
+fi
+
 if "$@" > "$log" 2>&1; then
   echo "$name: the planted fault was not caught (log in $log)"
   exit 1
