@@ -33,6 +33,7 @@
   "bench": {
     "top": "idp_tb",
     "files": [
+      "rtl/common/idp_scan_out_gate.sv",
       "rtl/top/idp_apb_slave.sv",
       "rtl/top/idp_bist.sv",
       "rtl/top/idp_collect.sv",

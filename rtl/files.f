@@ -2,6 +2,7 @@ rtl/common/idp_pkg.sv
 rtl/common/idp_clock_gate.sv
 rtl/common/idp_clock_mux.sv
 rtl/common/idp_reset_sync.sv
+rtl/common/idp_scan_out_gate.sv
 rtl/common/idp_sync.sv
 rtl/part/idp_dest_engine.sv
 rtl/part/idp_dest_queue.sv

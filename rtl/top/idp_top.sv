@@ -380,7 +380,8 @@ module idp_top
   );
 
   // PARTITIONS
-  logic [3:0] part_snd_tvalid;
+  logic [3:0]  part_snd_tvalid;
+  logic [39:0] scan_chain;       // last flip-flop of each chain
 
   // A partition sees its reset only after its port register, and its send
   // stream's valid flop has no reset pin. The arm's reset, which falls with
@@ -420,7 +421,7 @@ module idp_top
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[8+8*0 +: 8]),
-    .scan_out       (scan_out[8+8*0 +: 8])
+    .scan_out       (scan_chain[8+8*0 +: 8])
   );
 
   idp_part u_part1 (
@@ -453,7 +454,7 @@ module idp_top
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[8+8*1 +: 8]),
-    .scan_out       (scan_out[8+8*1 +: 8])
+    .scan_out       (scan_chain[8+8*1 +: 8])
   );
 
   idp_part u_part2 (
@@ -486,7 +487,7 @@ module idp_top
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[8+8*2 +: 8]),
-    .scan_out       (scan_out[8+8*2 +: 8])
+    .scan_out       (scan_chain[8+8*2 +: 8])
   );
 
   idp_part u_part3 (
@@ -519,11 +520,21 @@ module idp_top
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[8+8*3 +: 8]),
-    .scan_out       (scan_out[8+8*3 +: 8])
+    .scan_out       (scan_chain[8+8*3 +: 8])
   );
 
-  // Chains 0 to 7 belong to the top and are stitched after synthesis.
-  assign scan_out[7:0] = '0;
+  // SCAN OUTPUTS
+  // Chains 0 to 7 belong to the top. Their tie-low is replaced by the chain tails
+  // when scan is stitched after synthesis.
+  assign scan_chain[7:0] = '0;
+
+  for (genvar chain = 0; chain < 40; chain++) begin : g_scan_out
+    idp_scan_out_gate u_scan_out_gate (
+      .chain     (scan_chain[chain]),
+      .test_mode (test_mode),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
   // COLLECT
   idp_collect u_collect (
