@@ -22,6 +22,15 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# KEPT GATES
+# The scan output gates stay as written, also those whose chain input the RTL ties low
+# until the chains are stitched after synthesis.
+set scan_out_gates [get_cells -hierarchical -quiet *.u_scan_out_gate.u_and]
+if {[llength $scan_out_gates]} {
+  set_dont_touch $scan_out_gates
+}
+puts "KEPT: [llength $scan_out_gates] scan output gates"
+
 # The stages guide the equivalence check of every later netlist.
 file delete -force $out/synth_stages
 synthesize -stages $out/synth_stages
