@@ -74,6 +74,8 @@ set scan_in scan_in
 set scan_out scan_out
 set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
+set scan_out_gate *.u_scan_out_gate.u_and
+set scan_out_gate_enable test_mode
 
 # CLOCK TREE
 # The tree runs on M4 to M7 and crosses the partitions on M7 alone. Its wires are

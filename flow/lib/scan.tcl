@@ -61,6 +61,92 @@ proc swap_scan_flops {scan_enable} {
   return $swapped
 }
 
+# SCAN OUTPUT GATES
+# A level whose scan outputs are held at 0 outside test mode sets scan_out_gate in its
+# setup to the gates' instance pattern and scan_out_gate_enable to the input port on
+# their other pin. Levels without gates set neither.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Whether a net carries the input port's value, through buffers and pairs of inverters.
+# Repair may share an inverter of other logic, such as a clock mux's, to rebuffer the port.
+proc driven_by_port {net port} {
+  set inversions 0
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port && [$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# The chain input of a scan output gate: the gate's one input whose net does not come
+# from the enable port. Empty for a cell that is no such gate.
+proc scan_out_gate_chain_pin {inst} {
+  if {![info exists ::scan_out_gate] || ![string match $::scan_out_gate [$inst getName]]} {
+    return ""
+  }
+  set chain_pins {}
+  set enabled 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [driven_by_port $net $::scan_out_gate_enable]} {
+      incr enabled
+    } else {
+      lappend chain_pins $iterm
+    }
+  }
+  if {$enabled != 1 || [llength $chain_pins] != 1} {
+    error "SCAN: [$inst getName] matches $::scan_out_gate but has no single input on $::scan_out_gate_enable and one other"
+  }
+  return [lindex $chain_pins 0]
+}
+
+# The chain input of the gate that drives a scan output port's net, directly or through
+# buffers. Empty where no gate stands there.
+proc scan_out_gate_input {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set pin [scan_out_gate_chain_pin $inst]
+    if {$pin ne ""} {
+      return $pin
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
 # Stitches the scan flops into chains by location. The core is cut into one vertical strip
 # a chain, with equal counts; a chain runs down the west half of its strip and back up the
 # east half, so that it starts and ends near the port edge. A synchronizer's first stage is
@@ -116,6 +202,7 @@ proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern buffer_mast
   }
 
   # nets from scan_in through the chain to scan_out
+  set gated 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lindex $ordered $chain]
     # Each port gets a buffer of its own, as every port that switches must.
@@ -133,21 +220,24 @@ proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern buffer_mast
       }
     }
 
-    # The RTL ties scan_out low: its port buffer now takes the last flop instead.
+    # The RTL ties the chain's end low. Where a scan output gate stands before the port,
+    # its chain input takes the last flop, and otherwise the port buffer does.
     set out_net [[$block findBTerm "$scan_out\[$chain\]"] getNet]
-    set driver [lindex [lmap iterm [$out_net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set iterm
-    }] 0]
-    set buffer [expr {$driver eq "" ? "" : [$driver getInst]}]
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-      if {$driver ne ""} {
-        $driver disconnect
+    set input [scan_out_gate_input $out_net]
+    if {$input eq ""} {
+      set driver [net_driver $out_net]
+      set buffer [expr {$driver eq "" ? "" : [$driver getInst]}]
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        if {$driver ne ""} {
+          $driver disconnect
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$chain"]
+        [$buffer findITerm Y] connect $out_net
       }
-      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$chain"]
-      [$buffer findITerm Y] connect $out_net
+      set input [$buffer findITerm A]
+    } else {
+      incr gated
     }
-    set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
   }
@@ -175,10 +265,13 @@ proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern buffer_mast
 
   global_connect
   puts "SCAN: $total units stitched into $chains chains, lengths [lmap members $ordered { llength $members }]"
+  if {$gated} {
+    puts "SCAN: $gated chains end on a scan output gate"
+  }
 }
 
-# Follows one link of a chain from a net, through buffers and inverters, to the scan inputs
-# and scan outputs that it reaches, each with the inversions on the way.
+# Follows one link of a chain from a net, through buffers, inverters and scan output gates,
+# to the scan inputs and scan outputs that it reaches, each with the inversions on the way.
 proc next_scan_links {net scan_out} {
   set pending [list [list $net 0]]
   set seen {}
@@ -203,6 +296,8 @@ proc next_scan_links {net scan_out} {
         lappend pending [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[regexp {^(CK)?INV} $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      } elseif {[scan_out_gate_chain_pin $inst] eq $iterm} {
+        lappend pending [list [[$inst findITerm Y] getNet] $inversions]
       }
     }
   }
