@@ -72,8 +72,8 @@ synth-%: $(BUILD)/%/synth.v
 # LAYOUT STAGES
 # Each stage reads the previous stage's database (the first reads the netlist) and writes
 # its own database, DEF and netlist.
-# The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS (such as
-# idp_top_patch_INPUTS) adds further inputs of one stage.
+# The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS adds further
+# inputs of one stage.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
 stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
 

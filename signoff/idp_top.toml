@@ -37,21 +37,7 @@ lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_p
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_in is read only in shift mode, and scan_out[7:0], which the top's RTL ties low, is held at 0 by the patch's gates outside test mode"
-
-# The top's RTL passes the partitions' scan_out pins straight to scan_out[39:8], and
-# sign-off takes the partitions as black boxes, so it cannot see that they are tied low
-# in the partition's RTL. These 32 outputs are held at 0 outside test mode by the patch's
-# gates, which the four-state check judges on the netlists of both levels.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = [
-  "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]",
-  "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]",
-  "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]",
-  "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]"]
-stage = "layout"
-reason = "the RTL passes the partitions' chain outputs to these ports, and the patch adds a gate on test_mode to each; the partitions are black boxes here, so the RTL's tie-low inside them is out of sight"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so scan_in is read only by the layout's chains; scan_out is compared with the RTL, whose gates on test_mode hold every bit at 0 in functional use"
 
 # PORTS
 [[allow]]
@@ -103,32 +89,6 @@ mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-
-# ECO
-# The functional change of eco/ is made on the routed and repaired top of the released
-# layout, before fill, and may add cells and wires only.
-[frozen]
-start = "build/idp_top/eco.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the scan output gates are added in free sites beside their drivers; every cell, pin and clock tree cell of the released layout keeps its place"
-
-# The patch adds its 40 gates and nothing else; fill comes after it.
-[[goal]]
-figure = "cells_added"
-min = 40
-max = 40
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 [files]
 synth = "build/idp_top/synth.v"

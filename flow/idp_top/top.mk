@@ -4,12 +4,8 @@ idp_top_SDC := constraints/idp_top/func.sdc
 idp_top_MODE_SDC := constraints/idp_top/func.sdc constraints/idp_top/shift.sdc
 idp_top_MACROS := fakeram7_256x256 fakeregfile_64x64
 idp_top_STAGES := floorplan grid pins scan global_place detail_place
-idp_top_ROUTE_STAGES := clock_tree repair route eco patch finish
-idp_top_TREE_STAGES := repair route eco patch finish
-
-# The patch stage applies the functional change of eco/ to the routed and repaired top,
-# then runs the ECO stage's repair round again.
-idp_top_patch_INPUTS := flow/lib/eco.tcl flow/lib/patch.tcl flow/idp_top/eco.tcl eco/idp_top/scan_out.eco
+idp_top_ROUTE_STAGES := clock_tree repair route eco finish
+idp_top_TREE_STAGES := repair route eco finish
 
 # The partitions are hardened blocks: the top reads their abstract and timing models.
 idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib \
@@ -23,8 +19,8 @@ $(BUILD)/idp_top/synth.stamp: $(idp_top_PART_VIEWS)
 
 $(call stage_chain,idp_top,$(idp_top_STAGES) $(idp_top_ROUTE_STAGES),$(BUILD)/idp_top/synth.v)
 
-# The router may take eight threads, also in the ECO's and the patch's routes.
-$(BUILD)/idp_top/route.odb $(BUILD)/idp_top/eco.odb $(BUILD)/idp_top/patch.odb: private THREADS := 8
+# The router may take eight threads, also in the ECO's route.
+$(BUILD)/idp_top/route.odb $(BUILD)/idp_top/eco.odb: private THREADS := 8
 
 top_env = $(call block_env,idp_top) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)"
 
@@ -102,18 +98,6 @@ routed-targets-idp_top: $(BUILD)/idp_top/finish.odb
 
 views-idp_top: timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top
 
-# Timing into the scan_out ports before the patch stage (the ECO stage's database) and
-# after it (the final one), in every scene.
-scan-out-timing-idp_top: $(BUILD)/idp_top/eco.odb $(BUILD)/idp_top/idp_top.spef flow/idp_top/scan_out_timing.tcl
-	@echo "idp_top: timing into scan_out before and after the patch"
-	@for stage in eco finish; do \
-	  spef=$(BUILD)/idp_top/$$([ $$stage = eco ] && echo eco || echo idp_top).spef; \
-	  $(call logged,idp_top,scan_out_$$stage,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 \
-	    STAGE=scan_out_$$stage STAGE_INPUT=$(BUILD)/idp_top/$$stage.odb STAGE_SCRIPT=flow/idp_top/scan_out_timing.tcl \
-	    SPEF_FILE=$$spef SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl) || exit 1; \
-	  grep -h '^SCAN OUT:' $(BUILD)/idp_top/logs/scan_out_$$stage.log | sed "s/^/$$stage: /"; \
-	done
-
 # SIGN-OFF
 # A whole run of the top takes about half an hour: run one at a time.
 signoff-idp_top: views-idp_top
@@ -133,5 +117,5 @@ $(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/idp_top/detail_place.odb $(BUI
 top-cases: $(addprefix case-,$(TOP_CASES))
 
 .PHONY: place-idp_top early-idp_top bumps-idp_top targets-idp_top image-idp_top top-cases \
-  timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top views-idp_top signoff-idp_top scan-out-timing-idp_top \
+  timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top views-idp_top signoff-idp_top \
   $(addprefix case-,$(TOP_CASES))

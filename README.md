@@ -111,7 +111,6 @@ steps passed and failed.
 | `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
-| `make scan-out-timing-idp_top` | timing into `scan_out` before and after the patch stage |
 | `make activity`, `make virus-check`, `make power-virus` | the virus window's activity as SAIF, the check that it is the virus, and the power of each level and partition instance (`doc/power.rst`) |
 | `make bist-netlist` (`-idp_part`, `-idp_top`) | BIST of all 38 macros on the final netlists, passing and with the bench's fault list |
 | `make bench-sim` | every bench run on the RTL in the simulator |
