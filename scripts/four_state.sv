@@ -7,11 +7,15 @@ module four_state_idp_top;
   localparam int RESET_CYCLES = 100;       // clk cycles with both resets low
   localparam int SETTLE_CYCLES = 20;       // clk cycles from release to the first check
   localparam int CHECK_CYCLES = 300;       // clk cycles checked
+  localparam int MODE_CYCLES = 8;          // clk cycles of each test_mode level
+  localparam int MODE_CHANGES = 6;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n;
   logic presetn;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   logic [39:0]  scan_in;
   logic [255:0] ids_tdata;
@@ -55,8 +59,8 @@ module four_state_idp_top;
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .ids_tdata   (ids_tdata),
@@ -118,6 +122,67 @@ module four_state_idp_top;
   int scan_out_cycle = 0;                 // clk cycles since the reset fell
   int scan_out_first[40];                 // first cycle that a bit is not 0, or -1
   logic scan_out_value[40];
+  int reset_wrong = 0;                    // scan outputs that leave 0 from the reset on
+
+  // TEST MODE
+  // Once every chain is filled with the complement of its inversion, its last flop holds
+  // 1 and shifting leaves it so. scan_out must then show that flop while test_mode is 1
+  // and 0 while it is 0, at every clock edge. The RTL has no chains yet: its gates take
+  // the tie-low, so the same run expects 0 throughout.
+  string chain_file;
+  logic [39:0] scan_fill = '0;            // bit shifted into each chain
+  logic [39:0] scan_tails = '0;           // scan_out once the chains are filled
+  int fill_cycles = 16;
+  bit watch_test_mode = 1'b0;
+  int mode_edge = 0;                      // clk edges since test_mode first changed
+  int mode_first[2][40];                  // first edge that a bit is wrong at each level, or -1
+  logic mode_value[2][40];
+  int mode_wrong[2] = '{0, 0};            // scan outputs wrong at each level
+
+  task automatic read_chains();
+    int channel;
+    int chain;
+    int length;
+    int inverted;
+    int longest = 0;
+    int count = 0;
+    string line;
+
+    if (!$value$plusargs("scan_chains=%s", chain_file))
+      $fatal(1, "FOUR STATE: +scan_chains= must name the chain file, or none for the RTL");
+    if (chain_file == "none")
+      return;
+    channel = $fopen(chain_file, "r");
+    if (channel == 0)
+      $fatal(1, "FOUR STATE: cannot read %s", chain_file);
+    if ($fgets(line, channel) == 0 || $sscanf(line, "pattern %d", length) != 1)
+      $fatal(1, "FOUR STATE: %s does not start with the pattern length", chain_file);
+    while ($fgets(line, channel) != 0) begin
+      if ($sscanf(line, "%d %d %d", chain, length, inverted) != 3 || chain != count || chain > 39)
+        $fatal(1, "FOUR STATE: cannot read '%s' in %s as chain %0d", line, chain_file, count);
+      scan_fill[chain] = !inverted;
+      longest = length > longest ? length : longest;
+      count++;
+    end
+    $fclose(channel);
+    if (count != 40)
+      $fatal(1, "FOUR STATE: %s lists %0d chains, not 40", chain_file, count);
+    scan_tails = '1;
+    fill_cycles = longest + 8;
+  endtask
+
+  always @(clk)
+    if (watch_test_mode) begin
+      for (int i = 0; i < 40; i++) begin
+        logic wanted;
+        wanted = test_mode ? scan_tails[i] : 1'b0;
+        if (scan_out[i] !== wanted && mode_first[test_mode][i] < 0) begin
+          mode_first[test_mode][i] = mode_edge;
+          mode_value[test_mode][i] = scan_out[i];
+        end
+      end
+      mode_edge++;
+    end
 
   task automatic expect_low(input logic value, input string name);
     if (value !== 1'b0) begin
@@ -129,9 +194,12 @@ module four_state_idp_top;
   // SCAN OUTPUTS
   // test_mode is 0, so every scan_out bit must be 0 from the first clk edge after the
   // reset falls, during the reset as well as after it.
-  initial
+  initial begin
     foreach (scan_out_first[i])
       scan_out_first[i] = -1;
+    foreach (mode_first[level, i])
+      mode_first[level][i] = -1;
+  end
 
   always @(negedge clk)
     if (watch_scan_out) begin
@@ -145,6 +213,7 @@ module four_state_idp_top;
 
   initial begin
     void'($value$plusargs("label=%s", label));
+    read_chains();
 
     // RESET WITH UNKNOWN INPUTS
     // The resets fall from X, which asynchronous clears see as an edge. Every other
@@ -201,6 +270,25 @@ module four_state_idp_top;
       end
     end
 
+    // SHIFT
+    // test_mode and scan_en rise a quarter period after a falling edge, and the chains
+    // are filled. test_mode then falls and rises while the chains go on shifting.
+    watch_scan_out = 1'b0;
+    #(CLK_PERIOD / 4);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = scan_fill;
+    repeat (fill_cycles) @(negedge clk);
+    watch_test_mode = 1'b1;
+    repeat (MODE_CYCLES) @(negedge clk);
+    for (int change = 0; change < MODE_CHANGES; change++) begin
+      #(CLK_PERIOD / 4);
+      test_mode = ~test_mode;
+      repeat (MODE_CYCLES) @(negedge clk);
+    end
+    watch_test_mode = 1'b0;
+
+    // VERDICT
     for (int i = 0; i < CONTROLS; i++) begin
       if (first_unknown[i] >= 0) begin
         $error("FOUR STATE: %s is %b from cycle %0d after the reset", names[i], first_value[i],
@@ -212,15 +300,30 @@ module four_state_idp_top;
       if (scan_out_first[chain] >= 0) begin
         $error("FOUR STATE: scan_out[%0d] is %b in cycle %0d after the reset fell, with test_mode at 0",
                chain, scan_out_value[chain], scan_out_first[chain]);
-        faults++;
+        reset_wrong++;
       end
     end
+    if (reset_wrong != 0)
+      $display("FOUR STATE: %0d of 40 scan outputs leave 0 after the reset fell", reset_wrong);
+    for (int level = 1; level >= 0; level--) begin
+      for (int chain = 0; chain < 40; chain++) begin
+        if (mode_first[level][chain] >= 0) begin
+          $error("FOUR STATE: scan_out[%0d] is %b at clock edge %0d of the shift, with test_mode at %0d where %b is expected",
+                 chain, mode_value[level][chain], mode_first[level][chain], level, level ? scan_tails[chain] : 1'b0);
+          mode_wrong[level]++;
+        end
+      end
+      if (mode_wrong[level] != 0)
+        $display("FOUR STATE: %0d of 40 scan outputs are wrong in shift with test_mode at %0d", mode_wrong[level], level);
+    end
+    faults += reset_wrong + mode_wrong[0] + mode_wrong[1];
 
     if (faults != 0)
       $display("FOUR STATE: %s FAIL, %0d faults", label, faults);
     else
-      $display("FOUR STATE: %s pass, %0d control outputs known for %0d cycles after the reset, 40 scan outputs at 0 for %0d cycles from the reset on",
-               label, CONTROLS, CHECK_CYCLES, scan_out_cycle);
+      $display("FOUR STATE: %s pass, %0d control outputs known for %0d cycles after the reset, 40 scan outputs at 0 for %0d cycles from the reset on, and %s while test_mode changed %0d times over %0d clock edges of the shift",
+               label, CONTROLS, CHECK_CYCLES, scan_out_cycle,
+               chain_file == "none" ? "at 0 (no chains)" : "following their filled chains", MODE_CHANGES, mode_edge);
     $finish;
   end
 

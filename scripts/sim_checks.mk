@@ -60,16 +60,24 @@ $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
 	@$(call scan_shift_run,$(SCAN_SHIFT)/$*,$*)
 	@tclsh scripts/scan_shift.tcl check $(SCAN_SHIFT)/$* $*
 
-# FOUR-STATE RESET
+# FOUR-STATE RESET AND TEST MODE
 # The top starts from X, both resets are asserted with the clocks running, and every
-# control output must then be 0 or 1. The RTL runs in the same harness.
+# control output must then be 0 or 1. The chains are then filled in shift mode, and
+# scan_out must follow them while test_mode is 1 and be 0 while it is 0. The RTL runs
+# in the same harness, where every chain is still tied low.
 FOUR_STATE = $(SIM_CHECKS)/four_state
 FOUR_STATE_RTL = $(idp_top_RTL) $(filter-out $(idp_top_RTL),$(idp_part_RTL)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+four_state_inputs = $(call level_inputs,idp_top) $(BUILD)/idp_part/$(CHAIN_REPORT) $(BUILD)/idp_top/$(CHAIN_REPORT) \
+  $(CELL_MODELS) $(MACRO_MODELS)
 
-# $(call four_state_run,folder,label,file list)
+# $(call four_state_netlists,folder) copies both levels' netlists and lists the chains of
+# the top with their lengths and inversions, as the scan shift does.
+four_state_netlists = $(call level_netlists,$(1),idp_top) && $(call scan_shift_expect,$(1),idp_top) > /dev/null
+
+# $(call four_state_run,folder,label,file list,chain file)
 # A run that stops before its verdict shows the end of its log.
 four_state_run = printf '%s\n' $(3) scripts/four_state.sv > $(1)/files.f && \
-  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,four_state_idp_top,+label=$(2)) > $(1)/sim.log 2>&1; \
+  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,four_state_idp_top,+label=$(2) +scan_chains=$(4)) > $(1)/sim.log 2>&1; \
     status=$$?; grep -h -o 'FOUR STATE: .*' $(1)/sim.log; \
     [ $$status -eq 0 ] && grep -q '^FOUR STATE: $(2) pass' $(1)/sim.log && exit 0; \
     grep -q '^FOUR STATE: $(2) FAIL' $(1)/sim.log || tail -n 20 $(1)/sim.log; \
@@ -78,17 +86,17 @@ four_state_run = printf '%s\n' $(3) scripts/four_state.sv > $(1)/files.f && \
 four-state: four-state-rtl four-state-idp_top
 
 four-state-rtl:
-	@echo "idp_top RTL: four-state reset"
+	@echo "idp_top RTL: four-state reset and test mode"
 	@$(call require,$(FOUR_STATE_RTL))
 	@mkdir -p $(FOUR_STATE)/rtl
-	@$(call four_state_run,$(FOUR_STATE)/rtl,rtl,$(FOUR_STATE_RTL))
+	@$(call four_state_run,$(FOUR_STATE)/rtl,rtl,$(FOUR_STATE_RTL),none)
 
 four-state-idp_top:
-	@echo "idp_top: four-state reset of the final netlists"
-	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
-	@$(call level_netlists,$(FOUR_STATE)/idp_top,idp_top)
+	@echo "idp_top: four-state reset and test mode of the final netlists"
+	@$(call require,$(four_state_inputs))
+	@$(call four_state_netlists,$(FOUR_STATE)/idp_top)
 	@$(call four_state_run,$(FOUR_STATE)/idp_top,idp_top,$(CELL_MODELS) $(MACRO_MODELS) \
-	  $(FOUR_STATE)/idp_top/idp_part.v $(FOUR_STATE)/idp_top/idp_top.v)
+	  $(FOUR_STATE)/idp_top/idp_part.v $(FOUR_STATE)/idp_top/idp_top.v,$(FOUR_STATE)/idp_top/expected.txt)
 
 # TESTBENCH ON RTL
 # Every run that design.json lists for the bench, in the simulator. Sign-off runs the
@@ -156,29 +164,17 @@ $(addprefix case-,$(SCAN_SHIFT_CASES)): case-%:
 	@tests/cases/expect_failure.sh tests/cases/$* $(SCAN_SHIFT)/cases/$*/log \
 	  tclsh scripts/scan_shift.tcl check $(SCAN_SHIFT)/cases/$* $($*_LEVEL)
 
-FOUR_STATE_CASES := four_state_unreset_valid
+FOUR_STATE_CASES := four_state_unreset_valid four_state_scan_out_ungated four_state_scan_out_closed
 
 $(addprefix case-,$(FOUR_STATE_CASES)): case-%:
-	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
-	@$(call level_netlists,$(FOUR_STATE)/cases/$*,idp_top)
+	@$(call require,$(four_state_inputs))
+	@$(call four_state_netlists,$(FOUR_STATE)/cases/$*)
 	@tclsh tests/cases/$*/plant.tcl $(FOUR_STATE)/cases/$*/idp_top.v
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE)/cases/$*/idp_part.v \
 	  $(FOUR_STATE)/cases/$*/idp_top.v scripts/four_state.sv > $(FOUR_STATE)/cases/$*/files.f
 	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
-	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
-
-# The top's netlist before the patch stage, which is the released top's, has scan_out
-# ungated and must fail the scan output check.
-FOUR_STATE_START_CASES := four_state_scan_out_ungated
-
-$(addprefix case-,$(FOUR_STATE_START_CASES)): case-%:
-	@$(call require,$(BUILD)/idp_part/finish.v $(BUILD)/idp_top/eco.v $(CELL_MODELS) $(MACRO_MODELS))
-	@$(call sim_netlist,$(BUILD)/idp_part/finish.v,$(FOUR_STATE)/cases/$*/idp_part.v)
-	@$(call sim_netlist,$(BUILD)/idp_top/eco.v,$(FOUR_STATE)/cases/$*/idp_top.v)
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE)/cases/$*/idp_part.v \
-	  $(FOUR_STATE)/cases/$*/idp_top.v scripts/four_state.sv > $(FOUR_STATE)/cases/$*/files.f
-	@tests/cases/expect_failure.sh tests/cases/$* $(FOUR_STATE)/cases/$*/log \
-	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$*)
+	  timeout $(SIM_WALL) $(call simulate,$(FOUR_STATE)/cases/$*/files.f,four_state_idp_top,+label=$* \
+	  +scan_chains=$(FOUR_STATE)/cases/$*/expected.txt)
 
 BIST_NETLIST_CASES := bist_netlist_stuck_read
 
@@ -190,7 +186,7 @@ $(addprefix case-,$(BIST_NETLIST_CASES)): case-%:
 	@tests/cases/expect_failure.sh tests/cases/$* $(BIST_NETLIST)/cases/$*/log \
 	  $(call bist_netlist_run,$(BIST_NETLIST)/cases/$*,idp_part,bist,+test=bist,$(BIST_PASS_LINE),2)
 
-SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(FOUR_STATE_START_CASES) $(BIST_NETLIST_CASES)
+SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(BIST_NETLIST_CASES)
 
 sim-cases: $(addprefix case-,$(SIM_CASES))
 
