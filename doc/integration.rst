@@ -246,9 +246,9 @@ synchronizers, ``ids_tready`` and ``inv_tvalid``.
 
 Each ``scan_out`` is 0 while ``test_mode`` is 0, through reset and in functional use, so
 the chip's scan output pins sit at a known level outside test. In test mode, capture and
-shift alike, ``scan_out[n]`` is the last register of chain ``n``. The gates were added by
-an ECO on the routed top of release 1.0 (``runs/release_1_1.rst``), and the
-``scan_out`` timing in shift mode passes through them.
+shift alike, ``scan_out[n]`` is the last register of chain ``n``. Each port is driven by
+an AND gate on ``test_mode`` that the top's RTL instantiates, and the ``scan_out`` timing
+in shift mode passes through it.
 
 BIST
 ----

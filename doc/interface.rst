@@ -103,13 +103,18 @@ scan_out          out   40     scan chain outputs; 0 while test_mode is 0
 ================  ====  =====  ==========================================================
 
 Chains 0 to 7 are the top's own. Chains ``8 + 8p`` to ``15 + 8p`` belong to
-partition ``p``. Scan is stitched after synthesis; before that ``scan_out`` is
-tied low.
+partition ``p``.
 
 Each ``scan_out[n]`` is the last flip-flop of chain ``n`` ANDed with
-``test_mode``, with no register between. While ``test_mode`` is 0 every bit is
-0, whatever the clocks and resets do. While ``test_mode`` is 1 it shows that
-flip-flop, in capture as well as in shift.
+``test_mode``, with no register between. The RTL holds the 40 gates, each a kit
+AND cell in ``idp_scan_out_gate``. Scan is stitched after synthesis. Until then the
+gates of chains 8 to 39 take the partitions' ``scan_out`` pins, which the
+partition's RTL ties low, and the gates of chains 0 to 7 take a tie-low, which the
+stitching replaces with the chain's last flip-flop.
+
+At every clock edge while ``test_mode`` is 0, every bit is 0, whatever the clocks,
+resets and ``scan_en`` do. At every clock edge while ``test_mode`` is 1, each bit
+equals the last flip-flop of its chain, in capture as well as in shift.
 
 The gate is on ``test_mode`` rather than ``scan_en`` because the tester strobes
 ``scan_out`` before the first shift edge. At that strobe each chain's last

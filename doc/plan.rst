@@ -376,3 +376,11 @@ then passed every bench run on RTL, and the partition passed a whole sign-off
 run. The outlines above replaced the first ones later, with the RTL unchanged,
 because the routed partition filled 56.3% of its first core. Later RTL changes need a reason from a report, a review or a failing test,
 named in the commit.
+
+The scan output gates moved into the top's RTL after RTL freeze. The review of
+release 1.1 gave the reason. In 1.1 the function that holds ``scan_out`` at 0
+outside test mode lived only in a patch stage of the layout, so a new synthesis
+of the top lost it, and sign-off compared only ``scan_out[7:0]`` with the RTL.
+The top now instantiates one ``idp_scan_out_gate`` a port, synthesis keeps all
+40, and the stitching ends each of the top's own chains on its gate's chain
+input. The partition's RTL is unchanged.
