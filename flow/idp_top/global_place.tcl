@@ -75,6 +75,7 @@ puts "PLACEMENT: [llength $held] launch cells of the southeast bus under their p
 # Chains 0 to 7 are the top's own. The partitions' chains run straight from
 # their ports to the partition pins.
 stitch_scan_chains $scan_chains $scan_in $scan_out $sync_first_stage $scan_out_buffer
+buffer_scan_out_gates $scan_out $scan_out_buffer
 
 # PLACEMENT WITH CHAINS
 global_placement -timing_driven -density $placement_density -incremental
@@ -89,6 +90,7 @@ odb::dbRegion_destroy $spine
 # Timing-driven placement can take an input's buffer out again, so the inputs are
 # checked once it is done.
 buffer_bare_inputs $port_buffer
+buffer_scan_out_gates $scan_out $scan_out_buffer
 
 # CHECKS
 check_constraints

@@ -147,6 +147,36 @@ proc scan_out_gate_input {net} {
   }
 }
 
+# Every port that switches needs a buffer of its own. The port buffering skips a scan output
+# whose gate is held at 0 by the functional mode's case analysis, so the buffer is added here
+# between the gate and the port.
+proc buffer_scan_out_gates {scan_out buffer_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "$scan_out\\\[*" [$bterm getName]]} continue
+    set out_net [$bterm getNet]
+    set driver [net_driver $out_net]
+    if {$driver eq "" || [scan_out_gate_chain_pin [$driver getInst]] eq ""} continue
+    set gate [$driver getInst]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "output_$name"]
+    set gate_net [odb::dbNet_create $block "${name}_gated"]
+    $driver disconnect
+    $driver connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  puts "SCAN: $added scan outputs buffered after their gates"
+  return $added
+}
+
 # Stitches the scan flops into chains by location. The core is cut into one vertical strip
 # a chain, with equal counts; a chain runs down the west half of its strip and back up the
 # east half, so that it starts and ends near the port edge. A synchronizer's first stage is
