@@ -68,9 +68,9 @@ signoff_timing_inputs = signoff/$(1).toml $(BUILD)/$(1)/$(call final_stage,$(1))
 # HAND-OFF TIMING MODELS
 # Written from the hand-off SPEF and the main mode's hand-off SDC of the same corner, one
 # session a corner. A level with a hardened block inside reads that block's hand-off
-# model of the corner, where its own flow and sign-off read the abstract's.
-handoff_macro_lib = $(foreach lib,$($(1)_MACRO_LIB),$(if $(filter $(BUILD)/%/abstract/$(notdir $(lib)),$(lib)),$(patsubst \
-  %/abstract/,%/views/,$(dir $(lib)))$(patsubst %_ss.lib,%_$(2).lib,$(notdir $(lib))),$(lib)))
+# model of the corner, also where it names the block's slow model or the abstract's.
+handoff_macro_lib = $(foreach lib,$(call corner_macro_lib,$(1),$(2)),$(if $(filter $(BUILD)/%/abstract/$(notdir $(lib)),$(lib)),$(patsubst \
+  %/abstract/,%/views/,$(dir $(lib)))$(notdir $(lib)),$(lib)))
 HANDOFF_MODEL_SDC = $(BUILD)/$(1)/views/$(1)_$(firstword $(call handoff_modes,$(1)))_$(2).sdc
 
 # The check times every port arc of the hand-off netlist with the hand-off SPEF at each
