@@ -59,7 +59,7 @@ logged = mkdir -p $(BUILD)/$(1)/logs && \
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
-	@$(call content_stamp,$@,$($*_RTL) $($*_SDC) $($*_MACRO_LIB) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
+	@$(call content_stamp,$@,$($*_RTL) $($*_SDC) $($*_MACRO_LIB) $($*_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "$*: synthesis"

@@ -30,7 +30,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "idp_part"
 lef = "build/idp_part/abstract/idp_part.lef"
 gds = "build/idp_part/finish.gds"
-lib = { slow = "build/idp_part/abstract/idp_part_ss.lib", typical = "build/idp_part/abstract/idp_part_tt.lib", fast = "build/idp_part/abstract/idp_part_ff.lib" }
+lib = { slow = "build/idp_part/views/idp_part_ss.lib", typical = "build/idp_part/views/idp_part_tt.lib", fast = "build/idp_part/views/idp_part_ff.lib" }
 
 # SCAN
 [[inserted]]

@@ -11,13 +11,14 @@ idp_top_TREE_STAGES := repair route eco patch finish
 # then runs the ECO stage's repair round again.
 idp_top_patch_INPUTS := flow/lib/eco.tcl flow/lib/patch.tcl flow/idp_top/eco.tcl eco/idp_top/scan_out.eco
 
-# The partitions are hardened blocks: the top reads their abstract and timing models.
-idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef $(BUILD)/idp_part/abstract/idp_part_ss.lib \
-  $(BUILD)/idp_part/abstract/idp_part_ff.lib
+# The partitions are hardened blocks: the top reads their abstract and the timing models
+# written from the hand-off extraction, which times the vias as sign-off does.
+idp_top_PART_VIEWS := $(BUILD)/idp_part/abstract/idp_part.lef \
+  $(foreach corner,ss tt ff,$(BUILD)/idp_part/views/idp_part_$(corner).lib)
 idp_top_MACRO_LEF := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
   $(BUILD)/idp_part/abstract/idp_part.lef
 idp_top_MACRO_LIB := $(foreach macro,$(idp_top_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-  $(BUILD)/idp_part/abstract/idp_part_ss.lib
+  $(BUILD)/idp_part/views/idp_part_ss.lib
 
 $(BUILD)/idp_top/synth.stamp: $(idp_top_PART_VIEWS)
 
@@ -33,7 +34,7 @@ place-idp_top: detail_place-idp_top
 
 # Sign-off's early run holds the constraints to the limits on the synthesized netlist, at
 # every corner of the partition's views.
-early-idp_top: $(BUILD)/idp_top/synth.v $(BUILD)/idp_part/abstract/idp_part_tt.lib
+early-idp_top: $(BUILD)/idp_top/synth.v $(BUILD)/idp_part/views/idp_part_tt.lib
 	signoff run signoff/idp_top.toml --early $<
 
 # The bump list for sign-off comes from the grid that the flow built.
