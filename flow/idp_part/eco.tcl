@@ -11,6 +11,7 @@ set eco_hold_margin [expr {[env_list ECO_HOLD_MARGIN] ne "" ? $::env(ECO_HOLD_MA
 # ROUTED TIMING
 set spef [stage_file .spef]
 eco_read_extracted $spef {slow fast}
+eco_port_references slow fast
 set before [eco_figures $eco_setup_margin $eco_hold_margin]
 eco_report_figures before $before $eco_setup_margin $eco_hold_margin
 puts "ECO: before, [eco_router_violations [report_file drc]] router violations"
@@ -78,6 +79,7 @@ for {set round 1} {$round <= 3 && [llength $classes]} {incr round} {
 
   # EXTRACTED TIMING
   eco_read_extracted $spef {slow fast}
+  eco_port_references slow fast
   set figures [eco_figures $eco_setup_margin $eco_hold_margin]
   eco_report_figures "after round $round" $figures $eco_setup_margin $eco_hold_margin
   set classes [eco_classes $figures]

@@ -13,6 +13,75 @@ proc eco_read_extracted {spef corners} {
   }
 }
 
+# PORT BUDGETS
+# The SDC resolved its reference pins as the stage read it, before any extraction, on the
+# register nearest the mean over both corners at once. Sign-off resolves them at each
+# corner alone on its own extraction. Every port delay with a reference pin is set again
+# here from the register nearest the mean on the extraction just read: -max delays at the
+# setup corner and -min delays at the hold corner, where each of them binds.
+proc eco_port_references {setup_corner hold_corner} {
+  set file [report_file port_budgets.sdc]
+  write_sdc $file
+  set channel [open $file]
+  set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(input|output)_delay .*-reference_pin}]
+  close $channel
+
+  set reference [dict create]
+  set seen [dict create]
+  foreach line $lines {
+    regexp {get_clocks \{([^\}]+)\}} $line -> clock
+    set side [expr {[string match "* -min *" $line] ? "min" : "max"}]
+    if {![dict exists $reference $clock]} {
+      set found [eco_clock_arrivals $clock]
+      foreach {bound corner} [list max $setup_corner min $hold_corner] {
+        if {![dict exists $found $corner]} {
+          error "ECO: $clock reaches no register at $corner, so its port budgets have no reference"
+        }
+        set pins [dict get $found $corner]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins {
+          list [expr {abs($time - $mean)}] $pin
+        }]]]
+        dict set reference $clock $bound [lindex $ranked 0 1]
+        puts [format "ECO: %s -%s port budgets count from %s, %.2f ps off the mean at %s" $clock $bound \
+          [lindex $ranked 0 1] [lindex $ranked 0 0] $corner]
+      }
+    }
+    # A delay set again with -add_delay would keep the old reference beside the new one, so
+    # the first delay of each port and bound replaces it.
+    regexp {get_ports \{([^\}]+)\}} $line -> port
+    if {![dict exists $seen $port $side]} {
+      regsub { -add_delay} $line {} line
+      dict set seen $port $side 1
+    }
+    regsub {(-reference_pin \[get_pins \{)[^\}]+} $line "\\1[dict get $reference $clock $side]" line
+    eval $line
+  }
+  puts "ECO: [llength $lines] port delays set again from the extracted clock arrivals"
+}
+
+# {corner {register clock pin, arrival}}, measured by the procs of sign-off's budget script,
+# so that the registers and their arrivals are the ones it ranks. The script defines one
+# set of procs for OpenSTA and another for timers that lack its inner commands.
+proc eco_clock_arrivals {clock} {
+  set found [dict create]
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      dict for {pin time} $pins {
+        dict set found $corner [get_full_name $pin] $time
+      }
+    }
+    return $found
+  }
+  lassign [::clock_arrival::measure $clock] name pins
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict set found $corner [get_full_name $pin] [sta::time_sta_ui $time]
+    }
+  }
+  return $found
+}
+
 # Endpoints whose slack is under the margin, each counted once over all scenes.
 proc eco_endpoints_under {delay margin} {
   set pins {}
