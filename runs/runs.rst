@@ -34,4 +34,8 @@ record                                        stage reached       WNS     TNS   
 ``idp_top_patch_1.rst`` (top)                 sign-off            +43.5   0      +9.9   2 edges   0    4,770
 ``release_1_1.rst`` (partition)               release             +22.2   0      +7.3   0         0    4,932
 ``release_1_1.rst`` (top)                     release             +43.5   0      +9.9   2 edges   0    4,770
+``idp_top_handoff_models.rst`` (old models)   sign-off slack      +43.5   0      +9.9
+``idp_top_handoff_models.rst`` (new models)   sign-off slack      +43.5   0      +9.9
+``idp_part_port_hold.rst`` (ECO stage)        ECO, extracted      +21.6   0      +10.1  0         0    4,935
+``idp_part_port_hold.rst`` (partition)        sign-off slack      +21.3   0      +9.5
 ============================================  ==================  ======  =====  =====  ========  ===  =========
