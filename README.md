@@ -103,7 +103,8 @@ steps passed and failed.
 |---|---|
 | `make place-idp_part`, `make place-idp_top` | a level to detailed placement |
 | `make views-idp_part` | routed partition, its abstract (LEF), timing models (SS, TT, FF), GDS, SPEF, picture |
-| `make views-idp_top` | routed top on the partition's views, timing of both modes, merged GDS, picture |
+| `make handoff-models-idp_part` | the partition's timing models (SS, TT, FF) from the hand-off SPEF, which the top's flow and sign-off read (`runs/idp_top_handoff_models.rst`) |
+| `make views-idp_top` | routed top on the partition's abstract and hand-off models, timing of both modes, merged GDS, picture |
 | `make abstract-idp_top` | the top's abstract (LEF) and timing models (SS, TT, FF), for a chip that places it |
 | `make handoff` | views of both levels for the chip in `build/handoff/`, with a manifest and a table of figures. The SDC is one file a mode and corner and needs no other file, and the timing models come from the hand-off SPEF (`runs/handoff_3.rst`) |
 | `make check-handoff-sdc-idp_top`, `make check-handoff-models-idp_top` (and `-idp_part`) | the hand-off SDC within 1 ps of sign-off's port slacks, and no model arc more than 2 ps optimistic against the netlist |
