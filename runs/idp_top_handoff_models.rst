@@ -82,6 +82,7 @@ Not run
 - The top's layout on the new models. The new synthesis stamp rebuilds the top from
   synthesis, and only synthesis and the early run were repeated.
 - The partition was rebuilt afterwards (``runs/idp_part_port_hold.rst``). Its hand-off
-  models were written again and passed their check at all three corners, but the top
-  was not timed on them.
+  models were written again and passed their check at all three corners, and sign-off's
+  ``corners`` and ``macros`` groups passed on them at the top (``--out
+  build/signoff_try/top_views``, 8 min), but the top's slack was not taken on them.
 - Flat timing and the top's own hand-off views on the new models.
