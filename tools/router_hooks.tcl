@@ -12,6 +12,15 @@ proc skip_crosstalk_repair {} {
   set_signoff_parts -noise_cures 0
 }
 
+# HOLD REPAIR
+# Hold repair before the ECO stage keeps no slack in hand at ends that already meet the
+# margin. On the partition's global routes that padding took about 700 buffers (65 um2),
+# more than its spare cells take, and the ECO stage mends the few ends that extraction
+# puts under the margin.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
+
 # ECO
 # Repairs on a routed layout move no cell to shorten wires and place nothing again, and hold
 # repair keeps no slack in hand at ends that meet the margin, so that few nets need new
