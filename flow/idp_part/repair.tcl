@@ -9,8 +9,10 @@ estimate_parasitics -placement
 repair_design
 
 # TIMING REPAIR
+# Hold repair pads no end that meets the margin, which leaves room for the spare cells.
+# The ECO stage mends the ends that extraction puts under it.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 
 # LEGALIZATION
 detailed_placement

@@ -14,7 +14,7 @@ detailed_placement
 global_route -end_incremental
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
