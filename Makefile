@@ -75,7 +75,7 @@ synth-%: $(BUILD)/%/synth.v
 # The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS (such as
 # idp_top_patch_INPUTS) adds further inputs of one stage.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")

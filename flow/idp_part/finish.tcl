@@ -16,4 +16,5 @@ if {$violations} {
 
 # REPORTS
 report_cell_count
+report_spares
 report_cell_mix

@@ -28,6 +28,34 @@ set scan_out scan_out
 set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
 
+# SPARES
+# A group of every kind on a 28 um grid, where a cell lies within the 20 um reach, and one
+# more at each engine's queue and each verdict lane. The aim leaves room for legalization
+# and repair to move cells and spares. Kinds are kind, cell, count and the tie on the inputs.
+set spare_pitch 28.0
+set spare_reach 20.0
+set spare_aim 17.0
+set spare_clock clk
+set spare_dense {
+  {g_engine\[0\].u_engine.u_queue.*} {g_engine\[1\].u_engine.u_queue.*}
+  {g_engine\[2\].u_engine.u_queue.*} {g_engine\[3\].u_engine.u_queue.*}
+  {u_verdict.g_lane\[0\].*} {u_verdict.g_lane\[1\].*} {u_verdict.g_lane\[2\].*} {u_verdict.g_lane\[3\].*}
+}
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R   4 low
+  nand2 NAND2x1_ASAP7_75t_R 2 low
+  nor2  NOR2x1_ASAP7_75t_R  2 high
+  and2  AND2x2_ASAP7_75t_R  1 low
+  or2   OR2x2_ASAP7_75t_R   1 high
+  aoi21 AOI21x1_ASAP7_75t_R 1 low
+  oai21 OAI21x1_ASAP7_75t_R 1 high
+  ao22  AO22x1_ASAP7_75t_R  2 high
+  buf   BUFx2_ASAP7_75t_R   1 low
+  sdfh  SDFHx1_ASAP7_75t_R  1 low
+  tiehi TIEHIx1_ASAP7_75t_R 1 -
+  tielo TIELOx1_ASAP7_75t_R 1 -
+}
+
 # CLOCK TREE
 # The kit's estimate for clock wires (51 ohm/um) is about the lower layers'. The tree runs
 # on M5 and above, at 19 ohm/um.

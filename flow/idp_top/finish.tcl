@@ -16,5 +16,6 @@ if {$violations} {
 
 # REPORTS
 report_cell_count
+report_spares
 report_cell_mix
 report_utilization

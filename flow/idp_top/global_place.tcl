@@ -85,6 +85,9 @@ foreach inst $held {
 # once the buffers have their places.
 odb::dbRegion_destroy $spine
 
+# SPARES
+place_spare_groups $spare_pitch $spare_aim $spare_reach $macro_halo_x $spare_mix $spare_dense $spare_clock
+
 # BARE INPUTS
 # Timing-driven placement can take an input's buffer out again, so the inputs are
 # checked once it is done.

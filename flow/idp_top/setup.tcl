@@ -75,6 +75,32 @@ set scan_out scan_out
 set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
 
+# SPARES
+# The top's cells fill a ninth of its rows, so reach takes about 100 groups, and each group
+# holds half the partition's gates. One more group stands at the register block and at
+# the ingest's and scatter's counters and control.
+set spare_pitch 34.0
+set spare_reach 20.0
+set spare_aim 18.0
+set spare_clock clk
+set spare_dense {
+  {u_regs.*} {u_ingest.histogram*} {u_ingest.beat*} {u_scatter.credit*} {u_scatter.stage_*}
+}
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R   2 low
+  nand2 NAND2x1_ASAP7_75t_R 1 low
+  nor2  NOR2x1_ASAP7_75t_R  1 high
+  and2  AND2x2_ASAP7_75t_R  1 low
+  or2   OR2x2_ASAP7_75t_R   1 high
+  aoi21 AOI21x1_ASAP7_75t_R 1 low
+  oai21 OAI21x1_ASAP7_75t_R 1 high
+  ao22  AO22x1_ASAP7_75t_R  1 high
+  buf   BUFx2_ASAP7_75t_R   1 low
+  sdfh  SDFHx1_ASAP7_75t_R  1 low
+  tiehi TIEHIx1_ASAP7_75t_R 1 -
+  tielo TIELOx1_ASAP7_75t_R 1 -
+}
+
 # CLOCK TREE
 # The tree runs on M4 to M7 and crosses the partitions on M7 alone. Its wires are
 # estimated at M5's resistance, as in the partition, since the kit's estimate for
@@ -275,8 +301,10 @@ proc report_utilization {} {
       set cell_area [expr {$cell_area + [master_area $master]}]
     }
   }
-  puts [format "UTILIZATION: %.1f%% of the L (%.0f um2), top cells %.1f%% of the rows (%.0f um2)" \
-    [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $l_area [expr {100.0 * $cell_area / $row_area}] $row_area]
+  set spares [spare_area]
+  puts [format "UTILIZATION: %.1f%% of the L (%.0f um2), top cells %.1f%% of the rows (%.0f um2), %.1f%% and %.1f%% without spare cells" \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $l_area [expr {100.0 * $cell_area / $row_area}] $row_area \
+    [expr {100.0 * ($cell_area + $macro_area - $spares) / $l_area}] [expr {100.0 * ($cell_area - $spares) / $row_area}]]
 }
 
 # Earliest and latest arrival of clk at the top's registers, the SRAM clock pins

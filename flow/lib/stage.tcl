@@ -2,6 +2,7 @@ set lib_dir [file dirname [info script]]
 source $lib_dir/design.tcl
 source $lib_dir/checks.tcl
 source $lib_dir/scan.tcl
+source $lib_dir/spares.tcl
 
 set_thread_count $::env(THREADS)
 if {[env_list ROUTER_HOOKS] ne ""} {
