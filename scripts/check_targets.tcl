@@ -71,7 +71,8 @@ set utilization [expr {$used / $core_area}]
 if {abs($utilization - [dict get $target utilization]) > [dict get $target utilization_margin]} {
   fault [format "utilization %.1f%% is off the target" [expr {100 * $utilization}]]
 }
-puts [format "TARGETS: utilization %.1f%%, core %.2f x %.2f um" [expr {100 * $utilization}] [microns [$core dx]] [microns [$core dy]]]
+puts [format "TARGETS: utilization %.1f%% (%.1f%% without spare cells), core %.2f x %.2f um" [expr {100 * $utilization}] \
+  [expr {100 * ($used - [spare_area]) / $core_area}] [microns [$core dx]] [microns [$core dy]]]
 
 # MACROS AND KEEP-OUTS
 set halo [dbu $macro_halo]
@@ -165,8 +166,9 @@ foreach trace [trace_scan_chains [dict get $target chains] $scan_in $scan_out] {
   incr stitched [llength $members]
   lappend lengths [llength $members]
 }
+# Spare flops are on no chain.
 set flops [llength [lmap inst [$block getInsts] {
-  if {![is_scan_flop [[$inst getMaster] getName]]} continue
+  if {![is_scan_flop [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set inst
 }]]
 if {$stitched != $flops} {

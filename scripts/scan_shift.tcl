@@ -43,7 +43,8 @@ proc read_chains {report netlist} {
     fail "$netlist is missing"
   }
   set channel [open $netlist]
-  set flops [regexp -all -line {^ SDFH\S+ } [read $channel]]
+  # Spare flops are on no chain.
+  set flops [regexp -all -line {^ SDFH\S+ (?!spare_)} [read $channel]]
   close $channel
   if {$flops != $total} {
     fail "$netlist holds $flops scan flops, but the chains of $report hold $total"

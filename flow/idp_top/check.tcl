@@ -307,6 +307,9 @@ if {[llength $stray]} {
   fault "[llength $stray] bump points lie off the M9 straps of their net, such as [lindex $stray 0]"
 }
 
+# UTILIZATION
+report_utilization
+
 if {[llength $faults]} {
   error "TARGETS: [llength $faults] faults"
 }

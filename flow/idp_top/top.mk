@@ -98,7 +98,7 @@ routed-targets-idp_top: $(BUILD)/idp_top/finish.odb
 	@echo "idp_top: floorplan targets of the routed top"
 	@$(call logged,idp_top,routed_targets,$(top_env) STAGE=routed_targets STAGE_INPUT=$< \
 	  STAGE_SCRIPT=flow/idp_top/check.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
-	@grep -h '^TARGETS: \(met\|fault\)' $(BUILD)/idp_top/logs/routed_targets.log
+	@grep -h '^\(TARGETS: \(met\|fault\)\|UTILIZATION\)' $(BUILD)/idp_top/logs/routed_targets.log
 
 views-idp_top: timing-idp_top gds-idp_top routed-image-idp_top routed-targets-idp_top
 
