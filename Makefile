@@ -264,6 +264,18 @@ routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
 
 .PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
 
+# Spare cells of each level's final layout, against the mix and reach of the level's
+# settings.
+SPARE_LEVELS := idp_part idp_top
+
+spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
+
+$(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
+	@test -s $(BUILD)/$*/finish.def || { echo "$*: $(BUILD)/$*/finish.def is missing"; exit 1; }
+	@tclsh scripts/spare_table.tcl $* $(BUILD)/$*/finish.def flow/$*/setup.tcl $(CELL_LEF)
+
+.PHONY: spare-table $(addprefix spare-table-,$(SPARE_LEVELS))
+
 # Static IR at each partition instance, from the voltages of both levels' sign-off runs.
 IR_SCALE := 1.25
 IR_LIMIT_PCT := 3
@@ -285,9 +297,10 @@ case-ir_sum_drop:
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing \
-  ir-sum virus-check power-virus notch-access
+  ir-sum virus-check power-virus notch-access spare-table
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
-  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic
+  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic \
+  case-spare_table_missing_kind
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)

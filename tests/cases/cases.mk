@@ -45,3 +45,16 @@ $(addprefix case-,$(ECO_CASES)): case-%: $(ROUTED_STAGE)
 eco-cases: $(addprefix case-,$(ECO_CASES))
 
 .PHONY: eco-cases $(addprefix case-,$(ECO_CASES))
+
+# SPARE CELLS
+# A copy of the routed partition's DEF without the NAND2 spares of the groups in its
+# western half must fail the spare table.
+case-spare_table_missing_kind: $(BUILD)/$(CASE_BLOCK)/finish.odb
+	@mkdir -p $(CASE_BUILD)/spare_table_missing_kind
+	@tclsh tests/cases/spare_table_missing_kind/plant.tcl $(BUILD)/$(CASE_BLOCK)/finish.def \
+	  $(CASE_BUILD)/spare_table_missing_kind/finish.def
+	@tests/cases/expect_failure.sh tests/cases/spare_table_missing_kind $(CASE_BUILD)/spare_table_missing_kind/log \
+	  tclsh scripts/spare_table.tcl $(CASE_BLOCK) $(CASE_BUILD)/spare_table_missing_kind/finish.def \
+	  flow/$(CASE_BLOCK)/setup.tcl $(CELL_LEF)
+
+.PHONY: case-spare_table_missing_kind
