@@ -200,9 +200,9 @@ proc spare_nearest {points x y} {
 # PLACEMENT
 # A staggered grid of the pitch over the die, each row of points shifted by half a pitch,
 # gives a group at every point that lies on free row area and has a standard cell within
-# reach. Each dense pattern adds a group at
-# the centroid of its cells. Cells that are still farther than the aim from every group
-# then get groups of their own.
+# twice the reach, since repair later moves cells and adds buffers into empty rows. Each
+# dense pattern adds a group at the centroid of its cells. Cells that are still farther
+# than the aim from every group then get groups of their own.
 proc place_spare_groups {pitch aim reach halo mix dense_patterns clock_port} {
   set block [ord::get_db_block]
   set keepouts [spare_keepouts [dbu $halo]]
@@ -248,7 +248,7 @@ proc place_spare_groups {pitch aim reach halo mix dense_patterns clock_port} {
     for {set x [expr {[$die xMin] + $step / 4 + $shift}]} {$x < [$die xMax]} {incr x $step} {
       if {[spare_kept_out $keepouts $x $y]} continue
       set site [spare_site $x $y $keepouts]
-      if {$site eq "" || [spare_nearest $cells {*}$site] > [dbu $reach]} continue
+      if {$site eq "" || [spare_nearest $cells {*}$site] > [dbu [expr {2 * $reach}]]} continue
       lappend points $site
     }
   }
