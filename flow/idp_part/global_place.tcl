@@ -11,7 +11,7 @@ stitch_scan_chains $scan_chains $scan_in $scan_out $sync_first_stage $scan_out_b
 global_placement -timing_driven -density 0.6 -incremental
 
 # SPARES
-place_spare_groups $spare_pitch $spare_aim $spare_reach $macro_halo $spare_mix $spare_dense $spare_clock
+place_spare_groups $spare_pitch $spare_aim $macro_halo $spare_mix $spare_dense $spare_clock
 
 # CHECKS
 check_constraints

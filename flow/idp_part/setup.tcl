@@ -29,9 +29,10 @@ set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
 
 # SPARES
-# A group of every kind on a 28 um grid, where a cell lies within the 20 um reach, and one
-# more at each engine's queue and each verdict lane. The aim leaves room for legalization
-# and repair to move cells and spares. Kinds are kind, cell, count and the tie on the inputs.
+# A group on a staggered 28 um grid over the free rows, one more at each engine's queue and
+# each verdict lane, and more where a cell or row is farther than the aim from every group.
+# The aim stays under the 20 um reach for the later hold buffers and cell moves. Each kind
+# of the mix gives its cell, its count in a group and the tie on its inputs.
 set spare_pitch 28.0
 set spare_reach 20.0
 set spare_aim 17.0

@@ -86,7 +86,7 @@ foreach inst $held {
 odb::dbRegion_destroy $spine
 
 # SPARES
-place_spare_groups $spare_pitch $spare_aim $spare_reach $macro_halo_x $spare_mix $spare_dense $spare_clock
+place_spare_groups $spare_pitch $spare_aim $macro_halo_x $spare_mix $spare_dense $spare_clock
 
 # BARE INPUTS
 # Timing-driven placement can take an input's buffer out again, so the inputs are

@@ -76,12 +76,12 @@ set sync_first_stage *stage1*
 set scan_out_buffer BUFx4_ASAP7_75t_R
 
 # SPARES
-# The top's cells fill a ninth of its rows, so reach takes about 100 groups, and each group
-# holds half the partition's gates. One more group stands at the register block and at
-# the ingest's and scatter's counters and control.
-set spare_pitch 34.0
+# The top's cells and repair buffers spread over a ninth of its rows, so reach takes about
+# 100 groups, and each group holds half the partition's gates. One more group stands at the
+# register block and at the ingest's and scatter's counters and control.
+set spare_pitch 31.0
 set spare_reach 20.0
-set spare_aim 18.0
+set spare_aim 18.5
 set spare_clock clk
 set spare_dense {
   {u_regs.*} {u_ingest.histogram*} {u_ingest.beat*} {u_scatter.credit*} {u_scatter.stage_*}

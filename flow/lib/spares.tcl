@@ -199,11 +199,10 @@ proc spare_nearest {points x y} {
 
 # PLACEMENT
 # A staggered grid of the pitch over the die, each row of points shifted by half a pitch,
-# gives a group at every point that lies on free row area and has a standard cell within
-# twice the reach, since repair later moves cells and adds buffers into empty rows. Each
-# dense pattern adds a group at the centroid of its cells. Cells that are still farther
-# than the aim from every group then get groups of their own.
-proc place_spare_groups {pitch aim reach halo mix dense_patterns clock_port} {
+# gives a group at every point that lies on free row area. Each dense pattern adds a group
+# at the centroid of its cells. Cells and free rows that are still farther than the aim
+# from every group then get groups of their own.
+proc place_spare_groups {pitch aim halo mix dense_patterns clock_port} {
   set block [ord::get_db_block]
   set keepouts [spare_keepouts [dbu $halo]]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -223,18 +222,18 @@ proc place_spare_groups {pitch aim reach halo mix dense_patterns clock_port} {
     lappend cells $center
   }
 
-  # Rows under a soft blockage are left for the buffers that repair adds later, so points
-  # 2 um apart over them count as cells too.
-  set sample [dbu 2.0]
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    for {set y [expr {[$box yMin] + $sample / 2}]} {$y < [$box yMax]} {incr y $sample} {
-      for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
-        lappend cells [list $x $y]
-      }
+  # Repair and legalization also put cells into rows that are empty now, so free row
+  # area counts too, at points 4 um apart along every eighth row.
+  set sample [dbu 4.0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] - $origin) / $height % 8} continue
+    set y [expr {[$box yMin] + $height / 2}]
+    for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
+      lappend cells [list $x $y]
     }
   }
+
   set step [dbu $pitch]
   set die [$block getDieArea]
 
@@ -248,7 +247,7 @@ proc place_spare_groups {pitch aim reach halo mix dense_patterns clock_port} {
     for {set x [expr {[$die xMin] + $step / 4 + $shift}]} {$x < [$die xMax]} {incr x $step} {
       if {[spare_kept_out $keepouts $x $y]} continue
       set site [spare_site $x $y $keepouts]
-      if {$site eq "" || [spare_nearest $cells {*}$site] > [dbu [expr {2 * $reach}]]} continue
+      if {$site eq ""} continue
       lappend points $site
     }
   }
