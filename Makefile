@@ -265,7 +265,7 @@ routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
 .PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
 
 # Spare cells of each level's final layout, against the mix and reach of the level's
-# settings.
+# settings, and a picture of each with its spare groups marked.
 SPARE_LEVELS := idp_part idp_top
 
 spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
@@ -274,7 +274,17 @@ $(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
 	@test -s $(BUILD)/$*/finish.def || { echo "$*: $(BUILD)/$*/finish.def is missing"; exit 1; }
 	@tclsh scripts/spare_table.tcl $* $(BUILD)/$*/finish.def flow/$*/setup.tcl $(CELL_LEF)
 
-.PHONY: spare-table $(addprefix spare-table-,$(SPARE_LEVELS))
+spare-images: $(addprefix spare-image-,$(SPARE_LEVELS))
+
+$(addprefix spare-image-,$(SPARE_LEVELS)): spare-image-%: $(BUILD)/%/spares.png
+
+$(BUILD)/%/spares.png: $(BUILD)/%/finish.odb flow/lib/spare_image.tcl
+	@echo "$*: picture of the spare groups"
+	@$(call logged,$*,spare_image,$(call block_env,$*) IMAGE_DEF=$(BUILD)/$*/finish.def IMAGE_FILE=$@ \
+	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/spare_image.tcl)
+
+.PHONY: spare-table $(addprefix spare-table-,$(SPARE_LEVELS)) spare-images \
+  $(addprefix spare-image-,$(SPARE_LEVELS))
 
 # Static IR at each partition instance, from the voltages of both levels' sign-off runs.
 IR_SCALE := 1.25

@@ -115,6 +115,8 @@ steps passed and failed.
 | `make activity`, `make virus-check`, `make power-virus` | the virus window's activity as SAIF, the check that it is the virus, and the power of each level and partition instance (`doc/power.rst`) |
 | `make bist-netlist` (`-idp_part`, `-idp_top`) | BIST of all 38 macros on the final netlists, passing and with the bench's fault list |
 | `make bench-sim` | every bench run on the RTL in the simulator |
+| `make spare-table` | spare cells of each level's final layout by kind and group, with the farthest standard cell from a group of each kind (the plan, Spare cells) |
+| `make spare-images` | a picture of each routed level with its spare groups marked |
 
 The build goes to `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
