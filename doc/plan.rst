@@ -307,6 +307,151 @@ clearance; its own cells and macros need less than the southwest quadrant
 gives them. The top's bounding box is 162,445 um2, of which the notch takes
 38,631.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for late fixes made in metal. A fix of a few
+gates must find every kind it needs in one group, or in two neighbouring groups, within
+20 um. The distance is taken in a straight line from the centre of the standard cell
+that the fix touches to the centre of the nearest group that holds the kind (the mean
+of its cells' centres).
+
+Group mix
+~~~~~~~~~
+
+Only cells outside ``DONT_USE`` are used, so every gate is the smallest size that the
+kit leaves us. ASAP7 has no multiplexer in any of its libraries. A 2:1 mux is an
+AO22x1 with the group's inverter on the select (``Y = S & A | !S & B``).
+
+===========  =====================  =========  =========  ============
+kind         cell                   partition  top        inputs tied
+===========  =====================  =========  =========  ============
+inverter     INVx1_ASAP7_75t_R      4          2          low
+NAND2        NAND2x1_ASAP7_75t_R    2          1          low
+NOR2         NOR2x1_ASAP7_75t_R     2          1          high
+AND2         AND2x2_ASAP7_75t_R     1          1          low
+OR2          OR2x2_ASAP7_75t_R      1          1          high
+AOI          AOI21x1_ASAP7_75t_R    1          1          low
+OAI          OAI21x1_ASAP7_75t_R    1          1          high
+mux, AO22    AO22x1_ASAP7_75t_R     2          1          high
+buffer       BUFx2_ASAP7_75t_R      1          1          low
+flip-flop    SDFHx1_ASAP7_75t_R     1          1          low
+tie high     TIEHIx1_ASAP7_75t_R    1          1          
+tie low      TIELOx1_ASAP7_75t_R    1          1          
+cells                               18         13
+area, um2                           1.72       1.33
+===========  =====================  =========  =========  ============
+
+Every input is tied through the group's own tie cells, never straight to a rail, and
+every output is left open. The ties split the inputs evenly (17 and 17 pins in the
+partition's group, 13 and 11 at the top). The flop's D, SE and SI are tied low and its
+CLK is on the core clock.
+
+Sizing case
+~~~~~~~~~~~
+
+We size a group for the likeliest late fix: a new hold and a clear on write for one
+32-bit counter, with its status read back on one bit of the register read mux.
+
+==============================================  ====================================
+function                                        spare cells
+==============================================  ====================================
+count enable = enable and not hold              INV, NOR2
+clear strobe = write and register hit           AND2
+clear = old clear or (strobe and data bit)      AOI21, INV
+clear net to the counter's 32 bits              BUFx2
+status bit                                      SDFHx1, INV from QN to Q
+status bit loaded on write                      AO22, INV on the select
+read mux, ``rdata[k] = hit ? status : old``     AO22, NAND2 with joined inputs
+==============================================  ====================================
+
+That is 4 inverters, one NAND2, one NOR2, one AND2, one AOI21, two AO22, a buffer and a
+flop: 12 cells, which one partition group holds with a NAND2, a NOR2, the OR2 and the
+OAI21 to spare. At the top the case takes two neighbouring groups.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups are added in the layout, after the second (incremental) global placement and
+before legalization, in three passes.
+
+* A staggered grid over the die, each row of points shifted by half a pitch, gives a
+  group at every point that lies on free row area. Points in macros, their halos, the
+  partition's hold-buffer blockages, the top's notch and the partitions' footprint are
+  dropped, and the rest move to the nearest legal site.
+* One more group stands at the centroid of the placed cells of each module where a
+  late fix is likeliest: each engine's queue and each verdict lane in the partition,
+  and the register block with its counters (``u_regs``), the ingest's histogram and beat
+  control and the scatter's credit counters and staging control at the top.
+* Every standard cell, and every free row at points 4 um apart, that is still farther
+  than an aim from all groups gets a group, chosen greedily by how many such points it
+  brings within the aim. The free rows count because repair and legalization put
+  buffers into rows that are empty at global placement. A cell that global placement
+  left over a macro is counted at the nearest free site.
+
+The aim is under the 20 um reach. It leaves room for the spread of a group's own cells
+and, in the partition, for the hold buffers and cell moves that come later.
+
+================  =========  =======  =====  =====  ===========  ======  =================
+level             pitch, um  aim, um  grid   dense  out of aim   groups  spare area, um2
+================  =========  =======  =====  =====  ===========  ======  =================
+``idp_part``      28         17       20     8      7            35      60.2
+``idp_top``       31         18.5     51     5      46           102     135.3
+================  =========  =======  =====  =====  ===========  ======  =================
+
+Against each level's cells without spares (4,930 um2 in the partition, 4,770 um2 at
+the top), that is 1.2% in the partition and 2.8% at the top. The partition's logic fills
+half its rows, and full groups stay near the lower end of the 1 to 2% that we aimed at.
+The top's cells fill about a ninth of its rows, spread over the southwest quadrant, the
+spines, the feed channel and the strip beside the notch, and repair puts buffers into
+all of these. Reach there takes about three times the partition's groups, so a top group
+holds about half the partition's gates, and the top still ends above 2%. It is 0.1% of
+the L and leaves the top's rows 88% empty, so we keep the reach rather than the share.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+Synthesis never sees the spares. Every spare instance is named ``spare_GROUP_KIND_N``.
+The combinational spares, the ties and the tie nets are ``dont_touch``, which the database
+keeps, so that repair, the clock tree, the ECO stage and fill leave them alone. The
+flops are left free, so that the tree builder takes them as sinks of the core clock.
+Repair has no reason to touch a flop whose output is open.
+
+The spare flops are not stitched into scan. They are created after the chains, so the
+chains, their lengths and the scan checks stay as they were, and a fix that takes a
+spare flop needs no chain to be cut and rejoined. The scan and shift checks leave out
+instances named ``spare_*``. The price is that a spare flop, and a fix that uses it, is
+not tested by scan.
+
+The spares take the partition's utilization up by 0.35 points. Hold repair before the
+ECO stage no longer pads ends that already meet the margin, which frees more than that,
+so the routed partition stays at 52%:
+
+=======================================  ==============  ==============
+figure (partition, routed)               release 1.1     with spares
+=======================================  ==============  ==============
+cells with spares, um2                   4,932.2         4,930.5
+spare cells, um2                         0               60.2
+utilization                              52.1%           52.1%
+utilization without spares               52.1%           51.7%
+setup at the ECO stage, SS               +21.5 ps        +31.9 ps
+hold at the ECO stage, FF                +10.1 ps        +10.1 ps
+=======================================  ==============  ==============
+
+At the top the spares add 0.1 points to the L's 67.3% and 0.3 points to the 12.3% of its
+rows that its own cells fill. Channels keep their 11.88 um.
+
+.. image:: images/idp_part_spares.png
+   :alt: Routed partition with its spare groups marked
+
+.. image:: images/idp_top_spares.png
+   :alt: Routed top with its spare groups marked
+
+``make spare-table`` reads each level's final DEF and fails when a kind of the level's
+mix is missing, a group is incomplete, a spare cell has been resized, a spare flop is
+not on the clock tree, or a standard cell lies farther than the reach from a group of
+any kind.
+
 Power
 -----
 
