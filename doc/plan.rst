@@ -415,7 +415,9 @@ Synthesis never sees the spares. Every spare instance is named ``spare_GROUP_KIN
 The combinational spares, the ties and the tie nets are ``dont_touch``, which the database
 keeps, so that repair, the clock tree, the ECO stage and fill leave them alone. The
 flops are left free, so that the tree builder takes them as sinks of the core clock.
-Repair has no reason to touch a flop whose output is open.
+Repair has no reason to touch a flop whose output is open. A fix that takes a spare
+must clear the ``dont_touch`` of the cell and of its tie net first, because the database
+refuses to disconnect or remove either while it is set.
 
 The spare flops are not stitched into scan. They are created after the chains, so the
 chains, their lengths and the scan checks stay as they were, and a fix that takes a
