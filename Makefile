@@ -75,7 +75,7 @@ synth-%: $(BUILD)/%/synth.v
 # The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS adds further
 # inputs of one stage.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")
@@ -264,6 +264,28 @@ routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
 
 .PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
 
+# Spare cells of each level's final layout, against the mix and reach of the level's
+# settings, and a picture of each with its spare groups marked.
+SPARE_LEVELS := idp_part idp_top
+
+spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
+
+$(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
+	@test -s $(BUILD)/$*/finish.def || { echo "$*: $(BUILD)/$*/finish.def is missing"; exit 1; }
+	@tclsh scripts/spare_table.tcl $* $(BUILD)/$*/finish.def flow/$*/setup.tcl $(CELL_LEF)
+
+spare-images: $(addprefix spare-image-,$(SPARE_LEVELS))
+
+$(addprefix spare-image-,$(SPARE_LEVELS)): spare-image-%: $(BUILD)/%/spares.png
+
+$(BUILD)/%/spares.png: $(BUILD)/%/finish.odb flow/lib/spare_image.tcl
+	@echo "$*: picture of the spare groups"
+	@$(call logged,$*,spare_image,$(call block_env,$*) IMAGE_DEF=$(BUILD)/$*/finish.def IMAGE_FILE=$@ \
+	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/spare_image.tcl)
+
+.PHONY: spare-table $(addprefix spare-table-,$(SPARE_LEVELS)) spare-images \
+  $(addprefix spare-image-,$(SPARE_LEVELS))
+
 # Static IR at each partition instance, from the voltages of both levels' sign-off runs.
 IR_SCALE := 1.25
 IR_LIMIT_PCT := 3
@@ -285,9 +307,10 @@ case-ir_sum_drop:
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing \
-  ir-sum virus-check power-virus notch-access
+  ir-sum virus-check power-virus notch-access spare-table
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
-  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic
+  case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic \
+  case-spare_table_missing_kind
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
