@@ -250,6 +250,32 @@ shift alike, ``scan_out[n]`` is the last register of chain ``n``. Each port is d
 an AND gate on ``test_mode`` that the top's RTL instantiates, and the ``scan_out`` timing
 in shift mode passes through it.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for a late fix in metal only. Each group is a
+small set of the kit's cells (inverters, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO22 as a
+2:1 mux, a buffer, tie-high and tie-low cells and a scan flop), placed and routed with
+the rest, and the groups stand on a staggered grid with more at the registers,
+counters and control where a fix is likeliest, so that every standard cell has a group
+of each kind within 20 um (the plan, Spare cells). The group counts, the mix of each
+level and the farthest cell stand in the figures table, and ``make spare-table`` prints
+them from the final DEF of each level.
+
+- Every spare is an instance named ``spare_GROUP_KIND_N``. Its inputs are tied through
+  the group's own tie cells and its outputs are open.
+- The combinational spares, the ties and the tie nets are marked ``dont_touch`` in the
+  database. A fix that takes a spare must clear that mark on the cell and on its tie
+  net before it disconnects the tie, because the database refuses the change while it
+  is set.
+- The spare flops (SDFHx1) are sinks of the core clock tree, with D, SE and SI tied low,
+  so a fix that takes one leaves the tree and its skew as they are. They are on no scan
+  chain, so a register added from them is not tested by scan unless the fix also splices
+  it into a chain.
+- The partitions' spares are inside the partition's hardened layout and can only be used
+  in a change of the partition. The chip sees no spare pin and no spare in the timing
+  models, whose arcs the open outputs do not touch.
+
 BIST
 ----
 
