@@ -29,7 +29,7 @@ proc from_test_mode {text net} {
 
 set gates 0
 set start 0
-while {[regexp -indices -start $start {\n AND2x2_ASAP7_75t_R \\\S*u_scan_out_gate\.u_and +\([^;]*\);} $text range]} {
+while {[regexp -indices -start $start {\n AND2x[0-9]+_ASAP7_75t_[A-Z]+ \\\S*u_scan_out_gate\.u_and +\([^;]*\);} $text range]} {
   lassign $range first last
   set instance [string range $text $first $last]
   regexp {^\n \S+ (\S+)} $instance -> name

@@ -6,6 +6,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> base]} continue
   if {[incr index] % 5 >= 2} continue
+  # Spare cells are dont_touch, which refuses a new master.
+  if {[$inst isDoNotTouch]} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin ne "NULL"} {
     $inst swapMaster $twin
