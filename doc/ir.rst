@@ -62,8 +62,8 @@ cell (at the top, the partitions and the macros' insides).
 map                                            run                                          worst VDD / VSS
 =============================================  ===========================================  ====================
 ``images/ir/idp_top_vdd_first.png``, ``_vss``  first IR run of the top                      4.18% / 4.21%
-``images/ir/idp_top_vdd.png``, ``_vss``        ``runs/idp_signoff_4.rst``                   1.34% / 1.51%
-``images/ir/idp_part_vdd.png``, ``_vss``       ``runs/idp_signoff_4.rst``                   0.39% / 0.41%
+``images/ir/idp_top_vdd.png``, ``_vss``        ``runs/release_1_2.rst``                     1.34% / 1.52%
+``images/ir/idp_part_vdd.png``, ``_vss``       ``runs/release_1_2.rst``                     0.39% / 0.41%
 =============================================  ===========================================  ====================
 
 In the partition's maps each macro is a grey block with one coloured pixel,
@@ -80,40 +80,59 @@ the same in all four slices (below).
 Hot spots at the top
 --------------------
 
-At the top, in ``runs/idp_signoff_4.rst``, on the worse rail unless noted:
+The figures are those of ``runs/release_1_2.rst``, on the top's final layout
+(``finish.def`` ``7372a7c861b3``), with the spare groups and the scan output
+gates of its RTL, timed on the partition's hand-off models. Positions are in
+um and a cell's position is its placed origin. The names of the clock tree's
+buffers come from the new layout, so most differ from those of release 1.1.
 
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| place                            | drop         | cause                                            | fix, or why none                   |
-+==================================+==============+==================================================+====================================+
-| centre lines of the partitions   | 29.5 mV      | each partition's current fed in along one line   | fixed: supply pins as 5.4 um       |
-| (first run)                      | (first)      | (above)                                          | segments (0.45% now)               |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| inverse banks, first run         | 22.2 mV      | each bank's 2 mW ran along its M4 bars to one    | fixed: M5 0.216 and M6 0.288 um    |
-|                                  |              | core M5 strap of each net, then up thin M5       | straps at 2.7 um over every SRAM   |
-|                                  |              |                                                  | and register file, joined to M7    |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| inverse banks ``g_bank[1]``,     | 10.6 mV VSS, | the nearest bump of a net is 45 to 50 um away in | none: within the top's 1.6%, and   |
-| ``[3]`` at y = 22.6 um           | 9.4 mV VDD   | the checkerboard, and the bank current crosses   | the path that binds is M9 and the  |
-|                                  |              | thin M9 to reach it                              | bump pattern, not the straps over  |
-|                                  |              |                                                  | the bank                           |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| south edge rows, clock root      | 9.0 mV VSS,  | rows 20 to 25 um south of the first bump row;    | none: below the banks' drop, and   |
-| buffer beside the banks (x = 126 | 8.3 mV VDD   | the gated clock's root buffer sits in them       | moving the buffer moves the banks' |
-| to 186 um)                       |              |                                                  | clock skew                         |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| feed channel under ``u_part3``   | 7.5 mV VSS   | the launch registers and repeaters of the shared | none: within the limit             |
-|                                  |              | bus, 14 to 25 um from the first bump row         |                                    |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| staging SRAMs                    | 5.2 mV VSS,  | 8 mW each, within one bump pitch of four bumps   | none needed                        |
-|                                  | 7.3 mV VDD   | of each net (the VDD worst is the edge row at    |                                    |
-|                                  |              | the west edge)                                   |                                    |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| southeast spine, end by the die  | 5.2 mV VDD   | the arm end is fed from one side only, but the   | none needed                        |
-| edge                             |              | send output registers draw little                |                                    |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
-| northwest spine and column by    | 4.0 mV VDD   | fed from the west only, beside the notch         | none needed                        |
-| the notch                        |              |                                                  |                                    |
-+----------------------------------+--------------+--------------------------------------------------+------------------------------------+
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| place                              | drop           | cause                                              | fix, or why none                     |
++====================================+================+====================================================+======================================+
+| centre lines of the partitions     | 29.5 mV        | each partition's current fed in along one line     | fixed: supply pins as 5.4 um         |
+| (first run)                        | (4.21%), first | (above)                                            | segments. The worst instance is now  |
+|                                    | run            |                                                    | ``u_part2`` at 3.24 mV VSS (0.46%)   |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| inverse banks, first run           | 22.2 mV        | each bank's 2 mW ran along its M4 bars to one core | fixed: M5 0.216 and M6 0.288 um      |
+|                                    | (3.17%)        | M5 strap of each net, then up thin M5              | straps at 2.7 um over every SRAM and |
+|                                    |                |                                                    | register file, joined to M7          |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| inverse banks ``g_bank[1]`` (VSS)  | 10.6 mV VSS    | the nearest bump of a net is 45 to 50 um away in   | none: within the top's 1.6%, and the |
+| and ``g_bank[3]`` (VDD) at y =     | (1.52%), 9.4   | the checkerboard, and the bank current (7.5 mW a   | path that binds is M9 and the bump   |
+| 22.6 um                            | mV VDD (1.34%) | bank with access) crosses thin M9 to reach it.     | pattern, not the straps over the     |
+|                                    |                | Unchanged from release 1.1                         | bank                                 |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| south edge rows under the banks (x | 9.1 mV VSS     | rows 20 to 25 um south of the first bump row, each | none: below the banks' drop, and     |
+| = 117 to 187 um):                  | (1.31%), 8.4   | worst beside the bank that is worst on its rail.   | moving the buffers moves the banks'  |
+| ``clkbuf_leaf_4__06388_`` (119.2,  | mV VDD (1.21%) | The banks' gated clock has its root buffer         | clock skew                           |
+| 2.4) on VSS,                       |                | ``clkbuf_0__06388_`` (132.1, 3.5, 21 uW, 8.6 mV    |                                      |
+| ``clkbuf_2_4__f__06388_`` (180.1,  |                | VSS) and its leaf buffers of 14 uW in these rows   |                                      |
+| 4.0) on VDD                        |                |                                                    |                                      |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| feed channel under ``u_part3``:    | 6.3 mV VSS     | the launch registers, repeaters and clock buffers  | none: within the limit               |
+| ``rebuffer6424`` (307.8, 10.5) on  | (0.90%), 5.8   | of the shared bus, with the scatter's 18 uW clock  |                                      |
+| VSS, ``clkbuf_leaf_1__06382_``     | mV VDD (0.83%) | gate ``u_scatter.u_se_gate.u_icg`` (300.7, 3.5),   |                                      |
+| (289.2, 4.0) on VDD                |                | 14 to 25 um from the first bump row                |                                      |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| staging SRAMs, rows along their    | 6.0 mV VSS     | the SRAMs draw 10.9 mW each (8 mW of it access)    | none needed                          |
+| north ends: ``hold19864`` (46.5,   | (0.86%), 5.8   | within one bump pitch of four bumps of each net    |                                      |
+| 184.9) east of ``u_staging0`` on   | mV VDD (0.83%) | and read 3.8 mV at most. The ingest's staging      |                                      |
+| VSS, ``input141`` (10.6, 189.8)    |                | registers with their input and hold buffers fill   |                                      |
+| west of it on VDD                  |                | the rows at the SRAMs' north ends. The west edge   |                                      |
+|                                    |                | rows, the VDD worst of release 1.1, stay under 2.8 |                                      |
+|                                    |                | mV                                                 |                                      |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| southeast spine: ``hold19844``     | 5.1 mV VSS     | the send output buffers of ``u_part2`` and their   | none needed                          |
+| (356.7, 114.2) on VSS,             | (0.72%), 4.9   | hold buffers, 1 to 2 uW each, 30 to 45 um from the |                                      |
+| ``output952`` (370.2, 114.5) on    | mV VDD (0.69%) | die edge. The arm end east of x = 380 um is fed    |                                      |
+| VDD                                |                | from one side only but stays at 3.6 mV             |                                      |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
+| northwest spine:                   | 4.8 mV VSS     | the column is fed from the west only, beside the   | none needed                          |
+| ``clkbuf_4_1__f_clk`` (102.4,      | (0.68%), 4.5   | notch. In the spine, clock buffers of 10 to 12 uW  |                                      |
+| 303.2) on VSS. Column by the       | mV VDD (0.65%) | stand near the partitions' clock pins (x = 92.3    |                                      |
+| notch: ``clkbuf_11_4__f_clk``      |                | um)                                                |                                      |
+| (196.8, 347.5) on VDD              |                |                                                    |                                      |
++------------------------------------+----------------+----------------------------------------------------+--------------------------------------+
 
 Timing around the fixes, at the top's first outline: before them the top
 met setup by 7.8 ps and hold by 8.1 ps (``runs/idp_top_signoff_2.rst``), and
@@ -125,82 +144,118 @@ left have no fix, so there is nothing that could reopen timing.
 Hot spots in the partition
 --------------------------
 
-We located the partition's hot spots on the voltage files of a power and IR
-run on the Release 1.0 layout (``signoff run signoff/idp_part.toml --only
-power,ir``, ``finish.def`` ``f7bc162cf67d``). It gave 74.2 mW and a worst drop
-of 2.74 mV (0.39%) on VDD and 2.86 mV (0.41%) on VSS, the figures of
-``runs/idp_signoff_4.rst``, and maps byte for byte the same as those above.
-Drops are against the typical corner's 0.7 V. Positions are in um in the
-upright partition, with the port edge north, and a cell's position is its
-placed origin.
+We located the partition's hot spots on the voltage files of release 1.2's
+sign-off run (``runs/release_1_2.rst``, ``finish.def`` ``dd0f840c0b1b``). It
+gave 74.3 mW and a worst drop of 2.74 mV (0.39%) on VDD and 2.86 mV (0.41%) on
+VSS, the same worst figures as release 1.1's run on the Release 1.0 layout
+(``f7bc162cf67d``). Drops are against the typical corner's 0.7 V. Positions
+are in um in the upright partition, with the port edge north, and a cell's
+position is its placed origin.
 
-The partition's grid was not changed, so its map before equals its map after.
-No IR fix touched it, and ``flow/idp_part/grid.tcl`` is the same as for the
-first layout, so no row below is fixed.
+The partition's grid has not changed, and ``flow/idp_part/grid.tcl`` is the
+same as for the first layout. No IR fix touched it, so no row below is fixed.
+The cells did change. Release 1.2 adds the spare groups, repairs hold
+differently and builds a new clock tree. The drops at the macros are those of
+release 1.1, but the maps differ in the rows of cells, and the clock buffers
+carry new names.
 
 Every row lies within 2.7 um of an M6 strap of each net, and those straps are
 the supply pins, so the drop is made in the M5 straps and the M1 and M2 rails.
-The macros' fixed figures take 57.5 of the 74.2 mW and enter at each macro's
-centre. Every clock gate is open in the virus window, and the 75 cells that
+The macros' fixed figures take 57.5 of the 74.3 mW and enter at each macro's
+centre. Every clock gate is open in the virus window, and the 153 cells that
 draw more than 12 uW are all clock buffers and clock gates, so they mark most
 of the hot spots among the cells.
 
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| place                                        | drop              | cause                                          | fix, or why none                   |
-+==============================================+===================+================================================+====================================+
-| send buffers' centres in all four slices     | 2.86 mV VSS       | each register file draws 8.55 mW (its          | none: about half the 0.8% share,   |
-| (``g_engine[e].u_send.u_rf``, y = 19.1 um)   | (0.41%), 2.74 mV  | Liberty's 5.5 mW of fixed clock energy and     | and it rests on the macros'        |
-|                                              | VDD (0.39%)       | leakage, and the 3 mW access figure), the most | typical-only figures. Closer       |
-|                                              |                   | of any macro. The analysis feeds it in at the  | straps over the macro would change |
-|                                              |                   | middle of the M4 bars, and over the 8.36 um    | the grid stage and so the released |
-|                                              |                   | wide macro only three M5 straps of each net    | layout                             |
-|                                              |                   | carry it up to M6                              |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| dedup tables' centres                        | 1.45 mV VDD       | 5.83 mW each (2.8 mW from Liberty and 3 mW of  | none needed                        |
-| (``g_engine[e].u_table.u_ram``, y = 23.3 um) | (0.21%), 1.42 mV  | access), taken up by five M5 straps of each    |                                    |
-|                                              | VSS (0.20%)       | net over the 16.72 um wide macro               |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| rows between the macros, where they end at a | 2.46 mV VDD       | the core's M5 straps stop at the macro halo,   | none: under the send buffers' drop |
-| table's halo; worst at the west end of slice | (0.35%), 1.97 mV  | and the 48.384 um slice is no whole number of  | and within the share. A strap at   |
-| 1's column,                                  | VSS (0.28%)       | strap pitches, so the first strap of each net  | the halo edge would change the     |
-| ``g_engine[1].u_engine.u_stage_gate.u_icg``  |                   | stands 4.1 to 4.9 um into the column. Each row | grid stage, and moving the gate    |
-| (66.7, 39.4)                                 |                   | end is fed from one side along the M1 and M2   | would change placement and the     |
-|                                              |                   | rails. Most ends carry little and stay under   | clock tree                         |
-|                                              |                   | 1.3 mV, but here a clock gate (14 uW, open     |                                    |
-|                                              |                   | through the virus window) stands on the first  |                                    |
-|                                              |                   | site                                           |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| east end of slice 3's column, by             | 1.89 mV VDD       | the VDD strap due at x = 184.5 um would cross  | none needed                        |
-| ``g_engine[3].u_send.u_rf``; leaf buffers    | (0.27%), 1.17 mV  | the send buffer's halo and is left out, so the |                                    |
-| ``clkbuf_leaf_104_clk`` and ``_105_clk``     | VSS               | last 5.4 um of these rows take VDD from the    |                                    |
-| (180.2, 33.2)                                |                   | west only. The VSS strap is kept, hence the    |                                    |
-|                                              |                   | lower VSS drop. Two BUFx12f of 18 uW each      |                                    |
-|                                              |                   | stand there                                    |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| rows over the send buffers, at the next      | 1.69 mV VSS       | the same one-sided row ends. The rows over     | none needed                        |
-| table's halo; worst at                       | (0.24%), 1.42 mV  | each send buffer end at the next slice's       |                                    |
-| ``clkbuf_leaf_0__05797_`` (143.2, 43.2) over | VDD               | table, which stands 8.4 um higher, and carry a |                                    |
-| ``g_engine[2].u_send.u_rf``                  |                   | leaf buffer and the drain's hold registers     |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| port edge by the spine, x = 80 to 115 um in  | 1.97 mV VDD       | the lane capture's port registers for the      | none: within the share, and the    |
-| the top rows; worst at                       | (0.28%), 1.90 mV  | broadcast bus and the leaf buffers near the    | port registers must stay at their  |
-| ``clkbuf_leaf_0__05836_`` (106.8, 87.2)      | VSS (0.27%)       | clock pin (x = 92.3 um) crowd the rows under   | pins for the 600 ps budgets        |
-|                                              |                   | the bus pins. The top 5 um there draw 4.6      |                                    |
-|                                              |                   | uW/um2, about twice the rest of the logic      |                                    |
-|                                              |                   | band. The grid is the same as elsewhere        |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
-| large clock buffers and gates in the logic   | 1.78 mV VDD       | cells of 15 to 18 uW on neighbouring rows      | none needed                        |
-| band: ``clkbuf_2_2__f_clk`` and              | (0.25%), 1.69 mV  | between two M5 straps 5.4 um apart, with the   |                                    |
-| ``clkbuf_leaf_0_clk`` (120.3, 64.5),         | VSS; 1.75 mV VDD, | queues' clock gates beside them                |                                    |
-| ``u_drain.u_hold_gate.u_icg`` (154.2, 61.0)  | 1.62 mV VSS       |                                                |                                    |
-+----------------------------------------------+-------------------+------------------------------------------------+------------------------------------+
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| place                                          | drop                | cause                                            | fix, or why none                     |
++================================================+=====================+==================================================+======================================+
+| send buffers' centres in all four slices       | 2.86 mV VSS         | each register file draws 8.53 to 8.58 mW (its    | none: about half the 0.8% share, and |
+| (``g_engine[e].u_send.u_rf``, y = 19.1 um)     | (0.41%), 2.74 mV    | Liberty's 5.5 mW of fixed clock energy and       | it rests on the macros' typical-only |
+|                                                | VDD (0.39%)         | leakage, and the 3 mW access figure), the most   | figures. Closer straps over the      |
+|                                                |                     | of any macro. The analysis feeds it in at the    | macro would change the grid stage    |
+|                                                |                     | middle of the M4 bars, and over the 8.36 um wide | and so the released layout           |
+|                                                |                     | macro only three M5 straps of each net carry it  |                                      |
+|                                                |                     | up to M6                                         |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| dedup tables' centres                          | 1.45 mV VDD         | 5.83 mW each (2.8 mW from Liberty and 3 mW of    | none needed                          |
+| (``g_engine[e].u_table.u_ram``, y = 23.3 um)   | (0.21%), 1.42 mV    | access), taken up by five M5 straps of each net  |                                      |
+|                                                | VSS (0.20%)         | over the 16.72 um wide macro                     |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| rows between the macros, where they end at a   | 2.19 mV VDD         | the core's M5 straps stop at the macro halo, and | none: under the send buffers' drop   |
+| table's halo; worst at the west end of slice   | (0.31%), 1.89 mV    | the 48.384 um slice is no whole number of strap  | and within the share. A strap at the |
+| 1's column,                                    | VSS (0.27%); slice  | pitches, so the first strap of each net stands   | halo edge would change the grid      |
+| ``g_engine[1].u_engine.u_stage_gate.u_icg``    | 3 1.68 mV VDD       | 4.1 to 4.9 um into the column. Each row end is   | stage, and moving the cells would    |
+| (66.7, 39.4), then of slice 3's, ``_31912_``   | (0.24%), 1.59 mV    | fed from one side along the M1 and M2 rails. In  | change placement and the clock tree  |
+| (163.5, 28.9)                                  | VSS (0.23%)         | slice 1 a clock gate of 12.9 uW (14 uW in        |                                      |
+|                                                |                     | release 1.1), open through the virus window,     |                                      |
+|                                                |                     | stands on the first site. In slice 3 the 11.6 uW |                                      |
+|                                                |                     | leaf buffer ``clkbuf_leaf_3__05801_`` (165.4,    |                                      |
+|                                                |                     | 28.9) stands 2 um from the row end. The ends of  |                                      |
+|                                                |                     | slices 0 and 2 stay under 0.9 mV                 |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| east end of slice 3's column, by               | 1.44 mV VDD         | the VDD strap due at x = 184.5 um would cross    | none needed                          |
+| ``g_engine[3].u_send.u_rf``:                   | (0.21%), 0.93 mV    | the send buffer's halo and is left out, so the   |                                      |
+| ``clkbuf_5_30__f_clk`` (183.2, 33.8) on VDD,   | VSS (0.13%)         | last 5.4 um of these rows take VDD from the west |                                      |
+| ``clkbuf_leaf_120_clk`` (180.2, 34.6) on VSS   |                     | only. The VSS strap is kept, hence the lower VSS |                                      |
+|                                                |                     | drop. A BUFx6f of 5.4 uW and a BUFx12f leaf      |                                      |
+|                                                |                     | buffer of 18 uW stand there. The names that      |                                      |
+|                                                |                     | release 1.1 gave here now belong to buffers      |                                      |
+|                                                |                     | elsewhere in the tree                            |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| rows over the send buffers, at the next        | 0.99 mV VSS         | the same one-sided row ends, but the rows no     | none needed                          |
+| table's halo; worst at ``_33548_`` (144.2,     | (0.14%), 0.82 mV    | longer hold a large clock buffer. No cell in     |                                      |
+| 37.8) over ``g_engine[2].u_send.u_rf``         | VDD (0.12%)         | them draws more than 7.3 uW, and                 |                                      |
+|                                                |                     | ``clkbuf_leaf_0__05797_``, the worst cell here   |                                      |
+|                                                |                     | in release 1.1, now stands at (145.3, 46.2)      |                                      |
+|                                                |                     | above the table                                  |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| port edge by the spine, x = 80 to 117 um in    | 1.96 mV VDD         | the lane capture's port registers for the        | none: within the share, and the port |
+| the top rows; worst at ``clkbuf_leaf_92_clk``  | (0.28%), 1.89 mV    | broadcast bus, the leaf buffers near the clock   | registers must stay at their pins    |
+| (115.3, 87.2) on VDD, ``clkbuf_leaf_91_clk``   | VSS (0.27%)         | pin (x = 92.3 um) and 292 hold buffers (123 uW)  | for the 600 ps budgets               |
+| (111.1, 86.9) on VSS                           |                     | crowd the rows under the bus pins. The top 5 um  |                                      |
+|                                                |                     | from x = 80 to 115 um draw 3.9 uW/um2, against   |                                      |
+|                                                |                     | 1.6 uW/um2 in the rest of the logic band. The    |                                      |
+|                                                |                     | grid is the same as elsewhere                    |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
+| large clock buffers and gates in the logic     | 1.84 mV VDD         | leaf buffers of 11.5 to 12.3 uW between two M5   | none needed                          |
+| band: ``clkbuf_leaf_3__05818_`` (128.4, 58.9), | (0.26%), 1.62 mV    | straps 5.4 um apart, with 290 to 355 uW of cells |                                      |
+| ``clkbuf_leaf_19_clk`` (121.8, 64.8), and at   | VSS; 1.72 mV VSS    | within 5.4 um. ``clkbuf_leaf_3__05822_`` (12.3   |                                      |
+| the band's west end ``clkbuf_leaf_3_clk``      | (0.25%), 1.48 mV    | uW) stands on the same row 1 um east of the      |                                      |
+| (36.6, 62.1)                                   | VDD; 1.70 mV VSS    | first. At the west end the 14 uW gate            |                                      |
+|                                                | (0.24%), 1.17 mV    | ``g_engine[1].u_engine.u_bitmap_gate.u_icg``     |                                      |
+|                                                | VDD                 | (35.4, 61.8) stands beside the buffer            |                                      |
++------------------------------------------------+---------------------+--------------------------------------------------+--------------------------------------+
 
-The ends of the logic band (x under 40 um or over 170 um) hold few cells and
-stay under 1.5 mV, and the lower rows of the logic columns (y under 30 um)
-stay under 0.9 mV. ``make ir-sum`` adds the partition's worst point, at the
-send buffers, to the top's worst at each instance wherever the two lie, so its
-sums are an upper bound. Since nothing in the partition was fixed, its timing
-is that of the released layout.
+Column ends by the send buffers that keep both straps reach 1.65 mV VSS at
+``clkbuf_leaf_2__05814_`` (83.6, 42.9) in slice 1. The east end of the logic
+band (x over 170 um) stays under 1.2 mV. Away from the column ends, the lower
+rows of the logic columns (y under 30 um) stay under 1.0 mV. ``make ir-sum``
+adds the partition's worst point, at the send buffers, to the top's worst at
+each instance wherever the two lie, so its sums are an upper bound. Since
+nothing in the partition was fixed for IR, its timing is that of the released
+layout.
+
+Spare cell groups
+-----------------
+
+The partition holds 35 spare groups (630 cells) and the top 102 (1,326 cells).
+All spare cells together leak 0.05 uW in a partition and 0.12 uW at the top,
+and the combinational cells and ties draw nothing more. The spare flops are on
+the core clock tree, so each group draws about 1.2 uW through its flop's clock
+pin, 42.7 uW in a partition and 125.0 uW at the top.
+
+To see whether they change a hot spot, we summed the power of every cell
+within 5.4 um of the worst cell of each row in both tables. The spares there
+draw at most 2.44 uW, against 354.5 uW of other cells, beside
+``clkbuf_leaf_19_clk`` in the partition. At the top they draw at most
+1.23 uW, and their largest share is in the column by the notch, beside the
+16.1 uW of ``clkbuf_11_4__f_clk`` and its neighbours. The worst drop at a
+spare cell is 1.61 mV VSS in the partition (``spare_22_inv_0`` at
+(117.0, 54.8), in the logic band) and 8.48 mV VSS at the top
+(``spare_84_nand2_0`` at (115.2, 1.1), in the south edge rows by
+``g_bank[1]``), below the worst row of each level. No hot spot is changed by
+the spare groups. We did not analyse the layouts without them, so this rests
+on their power and places rather than on a second run.
 
 Drop at each partition instance
 -------------------------------
