@@ -28,14 +28,15 @@ signal pins                      425 west, 291 south, 302 notch west, 302 notch 
 supply pins                      M9 straps, 4,598 VDD and 4,522 VSS rectangles              ``runs/handoff_2.rst``
 metal past the outline           23 nm at the south and north edges                         ``runs/handoff_2.rst``
 bumps                            24 VDD and 24 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_2.rst``
-power, virus window (TT)         370.1 mW for the top with its partitions, 74.2 mW          ``runs/release_1_1.rst``
+power, virus window (TT)         371.3 mW for the top with its partitions, 74.3 mW          ``runs/release_1_2.rst``
                                  a partition
 current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
-static IR, virus window          top 1.34% VDD and 1.51% VSS, partition 0.39% and 0.41%     ``runs/release_1_1.rst``
-IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_1.rst``
+static IR, virus window          top 1.34% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_2.rst``
+IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_2.rst``
 mean arrival of ``clk``          479 ps SS, 344 ps TT, 267 ps FF                            ``runs/handoff_2.rst``
 mean arrival of ``pclk``         150 ps SS, 108 ps TT, 83 ps FF                             ``runs/handoff_2.rst``
-slack, func                      setup +43.5 ps at SS, hold +9.9 ps at FF                   ``runs/release_1_1.rst``
+slack, func                      setup +55.2 ps at SS, hold +6.9 ps at FF                   ``runs/release_1_2.rst``
+spare groups                     35 a partition (18 cells each), 102 at the top (13 each)   ``runs/release_1_2.rst``
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
 wire, SPEF                       top 37,834 nets of 90.15 pF, partition 35,209 of 39.99 pF  ``runs/release_1_1.rst``

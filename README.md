@@ -13,71 +13,81 @@ register files in all.
 
 ## Status
 
-Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`). It is release 1.0
-(commit b6d78b4, `runs/release_1.rst`) with one functional change made as an ECO on
-the released routed top, and a corrected hand-off.
+Release 1.2 is being made from commit 1570036 (`runs/release_1_2.rst`). It is a new
+layout of both levels on the frozen outlines. Its `make signoff` passed at both levels
+with every own script and planted case, and a clean clone rebuilt the same layouts byte
+for byte. `signoff run --release` and `make handoff` have not yet run on it, so it is not
+released. Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`) and release 1.0 commit
+b6d78b4 (`runs/release_1.rst`).
 
-- Every `scan_out` is 0 while `test_mode` is 0 (`doc/interface.rst`). The patch stage
-  adds 40 gates from `eco/idp_top/scan_out.eco` to the routed top of 1.0
-  (`runs/idp_top_patch_1.rst`). Sign-off's `[frozen]` check holds the top to 1.0's
-  routed database, with no cell, pin or clock tree cell moved, 40 cells added and 87
-  nets rerouted. The partition is unchanged.
-- The hand-off SDC files stand alone, and the hand-off timing models come from the same
-  extraction as the hand-off SPEF, each with a check (`doc/integration.rst`).
-- `doc/ir.rst` gives the partition's hot spots with their causes.
-- `make ir-sum` counts drops from the 0.7 V supply.
+Changed since 1.1:
 
-`make signoff` from a clean checkout beside the locked limits rebuilt both levels, the
-patch included, and gave SIGNOFF PASS at both, with every own sign-off script passing.
-`signoff run --release` passed at both levels on the same layouts. The figures below
-are those runs'. Nothing stands in `signoff/pending`. Figures that rest on the SRAMs'
-typical-only views (macro timing and power, and so IR) are estimates.
+- The top's RTL holds every `scan_out` at 0 while `test_mode` is 0, with an AND gate on
+  `test_mode` for each port (`doc/interface.rst`). Sign-off's `equiv` and `rtl` compare
+  all 40 ports, and the patch stage of 1.1 is gone. The four-state check also toggles
+  `test_mode` in shift and watches the ports follow their chains.
+- Both levels hold spare cell groups for fixes in metal: 35 in the partition and 102 at
+  the top, every standard cell within 20 um of a group of each kind (the plan, Spare
+  cells; `make spare-table`, `make spare-images`).
+- The top's flow and sign-off read the partition's timing models from the hand-off
+  extraction (`runs/idp_top_handoff_models.rst`).
+- The partition's ECO counts port budgets from the registers that sign-off takes at each
+  corner (`runs/idp_part_port_hold.rst`).
+
+The figures below are from `make signoff` on the release 1.2 layouts. Nothing stands in
+`signoff/pending`. Figures that rest on the SRAMs' typical-only views (macro timing and
+power, and so IR) are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +22.2 ps partition, +43.5 ps top |
-| hold at FF, 10 ps uncertainty | met | +7.3 ps partition, +9.9 ps top |
-| flat timing across the hierarchy, both modes, SS and FF | met | func setup +35.5 ps, hold +10.1 ps (`make flat-timing`) |
-| clock skew within a partition | 80 ps | 47.6 ps at SS (96.1 ps with derates) |
-| clock skew through the hierarchy | 100 ps | 50.0 ps at SS (98.3 ps with derates) |
+| clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +34.5 ps partition, +55.2 ps top |
+| hold at FF, 10 ps uncertainty | met | +8.3 ps partition, +6.9 ps top |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +47.1 ps, hold +10.1 ps (`make flat-timing`) |
+| clock skew within a partition | 80 ps | 46.0 ps at SS (93.7 ps with derates) |
+| clock skew through the hierarchy | 100 ps | 61.3 ps at SS (109.0 ps with derates) |
 | uniform batch interval, `pass_cycles` | 300 cycles | 266 |
 | one-owner batch interval, `one_owner_cycles` | 1,040 cycles | 1,024 |
 | staging read to inverse bank write | 18 cycles | 13 (top's assertion) |
 | SLVT share | 32% | 0% at both levels |
-| partition utilization | 52% | 52.1% routed (`make routed-targets-idp_part`) |
+| partition utilization | 52% | 52.1% routed, 51.7% without spares (`make routed-targets-idp_part`) |
 | partition die area | 18,500 um2 | 17,846 um2, 194.400 x 91.800 um |
 | top bounding box | 168,000 um2 | 162,445 um2, L in 400.032 x 406.080 um |
 | channels between partitions | 12 um | 11.88 um |
-| static IR, top, at virus power | 1.6% | 1.34% VDD, 1.51% VSS (370.1 mW) |
-| static IR, partition, at virus power | 0.8% | 0.39% VDD, 0.41% VSS (74.2 mW) |
+| static IR, top, at virus power | 1.6% | 1.34% VDD, 1.52% VSS (371.3 mW) |
+| static IR, partition, at virus power | 0.8% | 0.39% VDD, 0.41% VSS (74.3 mW) |
 | IR at each partition instance, both levels, 1.25 x virus | 3% | 0.99% VDD, 1.09% VSS (`make ir-sum`) |
-| IR at the top alone, 1.25 x virus | 3% | 1.67% VDD, 1.89% VSS |
-| cells | about 122,000 | 129,927 synthesized over both levels (27,128 a partition, 21,415 top), and the patch's 40 gates |
+| IR at the top alone, 1.25 x virus | 3% | 1.68% VDD, 1.90% VSS |
+| cells | about 122,000 | 130,061 synthesized over both levels (27,153 a partition, 21,449 top); spares apart: 630 a partition, 1,326 top |
+| spare cells | 1 to 2% of cell area | 1.2% partition, 2.8% top (see below) |
 | macros | 38 | 38, BIST passing on the final netlists (`make bist-netlist`) |
 | DRC, LVS, routing | clean | 0 violations at both levels |
 | coverage (lines, branches) | 90% | 100%, 99.3% top; 100%, 99.5% partition |
-| mutants (all, control) | 85%, 70% | 30 of 30, 20 of 20 at both levels |
+| mutants (all, control) | 85%, 70% | 29 of 30, 20 of 20 top; 30 of 30, 20 of 20 partition |
 | scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) |
-| `scan_out` outside test mode | known | 0 on all 40 from the reset on (`make four-state`) |
-| ECO on the released top | frozen | placement, pins, pin order, outline and clock tree unchanged, 40 cells added |
+| `scan_out` outside test mode | known | 0 on all 40 from the reset on, following the chains in shift (`make four-state`) |
 
 Open and known weak points:
 
-- Skew is judged at each corner's delays without the 5% derates, which every
-  setup and hold check already charges (`doc/plan.rst`, clocks). Counted with
-  the derates, the partition's 96.1 ps would miss its 80 ps.
-- The partition's hold at its input ports is the thinnest margin (+7.3 ps),
-  because the flow repairs hold from the mean clock arrival at the port
-  registers and sign-off from the earliest.
+- Release 1.2 is not released: `signoff run --release` and `make handoff` with its SDC
+  and model checks have not run on these layouts.
+- The top's hold is the thinnest margin (+6.9 ps at FF), since the partition's hand-off
+  models are less optimistic than the abstract's and the top's own flow repairs to its
+  extraction (+10.3 ps there). The partition's port hold is +8.3 ps.
+- The top's spares take 2.8% of its cell area, above the 1 to 2% aimed at. Its cells
+  fill about a ninth of its rows over the southwest quadrant, the spines and the feed
+  channel, and the 20 um reach takes 102 groups there (the plan, Spare cells).
+- Spare flops are on no scan chain, so a fix that uses one is not tested by scan.
+- The top's mutant survivor (`test_mode` stuck at 1 on one scan output gate) cannot be
+  seen by any bench on the RTL, where every gate's chain input is 0. The four-state
+  check on the netlist covers such a fault.
+- Skew is judged at each corner's delays without the 5% derates, which every setup and
+  hold check already charges (the plan, Clocks). Counted with the derates, the
+  partition's 93.7 ps and the hierarchy's 109.0 ps would miss their limits.
 - The IR hot spots left at the top's inverse banks and south edge rows, and at the
   partition's send buffers and row ends, have no fix (`doc/ir.rst`). Both levels are
   within their shares.
 - The kit has no LVS deck and no antenna rules, and the DRC deck runs on a sample
   of windows.
-- Sign-off compares only `scan_out[7:0]` with the RTL. The top's RTL passes the
-  partitions' `scan_out` pins to `scan_out[39:8]`, and the partitions are black boxes
-  to that check, so those 32 ports rest on the four-state check of both levels'
-  netlists (`runs/idp_top_patch_1.rst`).
 - The partition's `scan_out` pins still follow their chains outside test mode, since
   they are not chip pins.
 - The hand-off SDC and models were checked in OpenSTA only, and the models' port arcs
