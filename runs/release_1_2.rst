@@ -106,6 +106,6 @@ Not run
 The partition's hand-off models, which the top reads, passed their check on this layout
 (``make check-handoff-models-idp_part``: 2,608 arcs a corner at SS, TT and FF, none more
 than 2 ps optimistic). ``signoff run --release``, the rest of ``make handoff`` (the top's
-models, both SDC checks) and ``make notch-access`` on the hand-off abstract were not run on
+models, both SDC checks) were not run on
 this layout in this session, so release 1.2 is not recorded as released. The kit has no LVS deck and no antenna
 rules, and the DRC deck ran on a sample of windows.
