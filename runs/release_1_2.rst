@@ -51,7 +51,13 @@ of them to AND2x4; ``vt_share_slvt`` tried to give dont_touch spare cells a new 
 Both plants were mended in commit 3973d17 and both cases are caught since. The checks
 themselves did not change. The figures below are that run's.
 
-The clean run's outcome stands in the section at the end.
+The clean clone's ``make signoff`` passed whole, in 45 minutes, with the same figures::
+
+    SIGNOFF PASS idp_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS idp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    25 passed, 0 failed
+
+Its recorded figures are those of ``runs/signoff.csv``.
 
 Figures
 -------

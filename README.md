@@ -15,8 +15,8 @@ register files in all.
 
 Release 1.2 is being made from commit 1570036 (`runs/release_1_2.rst`). It is a new
 layout of both levels on the frozen outlines. Its `make signoff` passed at both levels
-with every own script and planted case, and a clean clone rebuilt the same layouts byte
-for byte. `signoff run --release` and `make handoff` have not yet run on it, so it is not
+with every own script and planted case, also in a clean clone beside the locked limits,
+which rebuilt the same layouts byte for byte (25 steps passed, 0 failed). `signoff run --release` and `make handoff` have not yet run on it, so it is not
 released. Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`) and release 1.0 commit
 b6d78b4 (`runs/release_1.rst`).
 
