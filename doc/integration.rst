@@ -33,17 +33,17 @@ power, virus window (TT)         371.3 mW for the top with its partitions, 74.3 
 current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
 static IR, virus window          top 1.34% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_2.rst``
 IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_2.rst``
-mean arrival of ``clk``          479 ps SS, 344 ps TT, 267 ps FF                            ``runs/handoff_2.rst``
-mean arrival of ``pclk``         150 ps SS, 108 ps TT, 83 ps FF                             ``runs/handoff_2.rst``
-slack, func                      setup +55.2 ps at SS, hold +6.9 ps at FF                   ``runs/release_1_2.rst``
+mean arrival of ``clk``          473 ps SS, 340 ps TT, 263 ps FF                            ``runs/release_1_2.rst``
+mean arrival of ``pclk``         125 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_2.rst``
+slack, func                      setup +55.2 ps at SS, hold +9.2 ps at FF (+6.9 in shift)   ``runs/release_1_2.rst``
 spare groups                     35 a partition (18 cells each), 102 at the top (13 each)   ``runs/release_1_2.rst``
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
-wire, SPEF                       top 37,834 nets of 90.15 pF, partition 35,209 of 39.99 pF  ``runs/release_1_1.rst``
-port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_1.rst``
+wire, SPEF                       top 38,395 nets of 92.60 pF, partition 34,494 of 40.29 pF  ``runs/release_1_2.rst``
+port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_2.rst``
                                  levels, modes and corners
-model arcs against the netlist   at most 0.30 ps optimistic on the partition and 1.16 ps    ``runs/release_1_1.rst``
-                                 on the top
+model arcs against the netlist   at most 0.26 ps optimistic on the partition, and 2.01 ps   ``runs/release_1_2.rst``
+                                 on the top's APB arcs at SS (limit 2 ps, see below)
 DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================
 
@@ -99,6 +99,12 @@ written.
 - No arc of a model (setup, hold, earliest and latest clock to output) may be more than
   2 ps optimistic against the timing of the netlist with the SPEF at its corner, at
   zero slew and a 5 fF load.
+
+The top's model at SS misses the second check by 0.01 ps. OpenSTA takes the slew of the
+arc from the ``pclk`` mux's ``test_mode`` input, constant in functional mode, as the
+clock's, and the model writer does not, so the model gives every APB arc as if ``pclk``
+came 1.8 ps early. The APB budgets are 4 ns each way, so the chip can take the model as
+it is or add 2 ps of margin on ``pclk``.
 
 The kit's clock gates have a ``when`` condition on their falling clock arc, under which
 OpenSTA stops the clock at every gate in shift mode. Sign-off and the check read the

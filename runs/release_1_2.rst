@@ -1,8 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of both levels on the frozen outlines, made from commit
-1570036. Against release 1.1 (``runs/release_1_1.rst``) it brings:
+Release 1.2 is the design of commit 1570036, a new layout of both levels on the frozen
+outlines. The commits after it change only documents and run records. Against release
+1.1 (``runs/release_1_1.rst``) it brings:
 
 - the scan output gates in the top's RTL (``idp_scan_out_gate``), so that sign-off's
   ``equiv`` and ``rtl`` compare all 40 ``scan_out`` ports, and the patch stage retired;
@@ -59,6 +60,20 @@ The clean clone's ``make signoff`` passed whole, in 45 minutes, with the same fi
 
 Its recorded figures are those of ``runs/signoff.csv``.
 
+Release runs
+------------
+
+``signoff run signoff/idp_part.toml --release`` and then the same for the top ran in the
+clean clone right after its ``make signoff``, on those layouts and with the figures that
+``make signoff`` had recorded in ``runs/signoff.csv``::
+
+    SIGNOFF PASS idp_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS idp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 10 and 33 minutes. ``lock`` and ``record`` passed at both levels (19 and 20
+figures), and the top's goals passed. ``frozen`` has nothing to judge, since no stage of
+this release patches a frozen layout.
+
 Figures
 -------
 
@@ -106,12 +121,59 @@ reset, and following their chains while ``test_mode`` changed 6 times in shift),
 ``virus-check`` (241 of 241 clock gates open, 448 IDs to each owner, 3.92 IDs a cycle),
 ``power-virus``, ``notch-access`` and ``spare-table``.
 
-Not run
--------
+Hand-off
+--------
 
-The partition's hand-off models, which the top reads, passed their check on this layout
-(``make check-handoff-models-idp_part``: 2,608 arcs a corner at SS, TT and FF, none more
-than 2 ps optimistic). ``signoff run --release``, the rest of ``make handoff`` (the top's
-models, both SDC checks) were not run on
-this layout in this session, so release 1.2 is not recorded as released. The kit has no LVS deck and no antenna
-rules, and the DRC deck ran on a sample of windows.
+``make handoff`` then ran in the same clone and wrote all 34 views of both levels with
+their manifest, in 33 minutes, of which about 17 were the two sign-off timing runs that
+the SDC check compares with. Its figures table names the commit as ``1570036-dirty``,
+because the clean run had written its figures into ``runs/signoff.csv``. It exited 1: one
+of the six model checks failed, at the top's slow corner.
+
+==========================================  ==========================  ==========================
+check                                       idp_part                    idp_top
+==========================================  ==========================  ==========================
+hand-off SDC, port paths against sign-off   1,732 to 1,758 a mode and   2,860 to 3,858 a mode and
+(worst difference, both modes, SS TT FF)    corner, 0.00 ps             corner, 0.01 ps
+models, most optimistic arc (limit 2 ps)    0.26 ps, SS latest output   **2.01 ps**, SS latest output
+                                                                        (TT 1.07 ps, FF 0.78 ps)
+models, arcs a corner                       2,608                       4,956
+hand-off SPEF                               34,494 nets, 40.29 pF       38,395 nets, 92.60 pF
+==========================================  ==========================  ==========================
+
+The check's lines at SS::
+
+    MODELS: idp_top ss clock_to_output_max, 1786 arcs, against the netlist -2.01 to +5.11 ps, worst at apb_prdata[10] fall
+    MODELS: idp_top ss hold, 692 arcs, against the netlist -1.95 to +12.20 ps, worst at apb_pwdata[9] rise
+    MODELS: FAIL idp_top ss, clock_to_output_max of apb_prdata[10] (fall) is 2.01 ps optimistic
+
+All 57 arcs more than 1.8 ps optimistic, and every one over 1 ps, are APB arcs on
+``pclk``. The offset is the same at every load of the model's table (1.62 to 1.65 ps at
+0, 1.9 and 7.6 fF on the rising ``apb_prdata[10]``), so it is not the table's
+interpolation but lies in the clock path. ``pclk`` reaches its registers through the
+clock mux's AND2, whose other input ``test_mode`` holds at 1 in functional mode. OpenSTA,
+which sign-off and the check run, still takes the slew of the arc from that constant
+input (18.6 ps) as the output's slew, while the timer that writes the models keeps only
+the clock's own arc (12.5 ps). The slower slew costs 1.8 ps of arrival at every ``pclk``
+register, so the model times every APB arc as if ``pclk`` came 1.8 ps early. The
+sign-off timer is the pessimistic one here. In release 1.1 the top's most optimistic arc
+was 1.16 ps. The open timers' own model writers give no earliest clock to output, so
+they cannot write these models instead (``tools/README.rst``, Constant side inputs).
+
+The model of the top at SS is therefore listed as a miss (``signoff/pending``). It is
+0.01 ps over the limit, on APB outputs with 4 ns budgets. A chip timer that reads the
+model and times like OpenSTA sees APB arcs up to 2.01 ps more optimistic than flat
+timing. A later layout can drive the mux's select so that its arc's slew stays
+below the clock's. The TT and FF models, and all three of the partition's, pass.
+
+The IR maps, the power rows and the activity of the hand-off come from the runs above.
+``make notch-access`` passed as part of it (604 pins, 604 nets routed, 0 violations).
+
+Not checked
+-----------
+
+The kit has no LVS deck and no antenna rules, and the DRC deck ran on a sample of
+windows (40 of the partition's 200 and 337 of the top's 1,681). The SRAMs' views are
+typical only, so their timing, power and IR are estimates. Skew is judged without the 5%
+derates (``doc/plan.rst``). The hand-off SDC and models were checked in OpenSTA only, and
+the models' port arcs at zero slew and a 5 fF load only.

@@ -38,6 +38,6 @@ record                                        stage reached       WNS     TNS   
 ``idp_top_handoff_models.rst`` (new models)   sign-off slack      +43.5   0      +9.9
 ``idp_part_port_hold.rst`` (ECO stage)        ECO, extracted      +21.6   0      +10.1  0         0    4,935
 ``idp_part_port_hold.rst`` (partition)        sign-off slack      +21.3   0      +9.5
-``release_1_2.rst`` (partition)               sign-off            +34.5   0      +8.3             0    4,931
-``release_1_2.rst`` (top)                     sign-off            +55.2   0      +6.9             0    4,894
+``release_1_2.rst`` (partition)               release             +34.5   0      +8.3   0         0    4,931
+``release_1_2.rst`` (top)                     release             +55.2   0      +6.9   1 edge    0    4,894
 ============================================  ==================  ======  =====  =====  ========  ===  =========

@@ -13,12 +13,14 @@ register files in all.
 
 ## Status
 
-Release 1.2 is being made from commit 1570036 (`runs/release_1_2.rst`). It is a new
-layout of both levels on the frozen outlines. Its `make signoff` passed at both levels
-with every own script and planted case, also in a clean clone beside the locked limits,
-which rebuilt the same layouts byte for byte (25 steps passed, 0 failed). `signoff run --release` and `make handoff` have not yet run on it, so it is not
-released. Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`) and release 1.0 commit
-b6d78b4 (`runs/release_1.rst`).
+Release 1.2 is commit 1570036 (`runs/release_1_2.rst`), a new layout of both levels on
+the frozen outlines. In a clean clone beside the locked limits, `make signoff` rebuilt
+both levels and passed with every own script and planted case (25 steps passed, 0
+failed), and `signoff run --release` gave SIGNOFF PASS at both levels. `make handoff`
+wrote every view, and all its checks passed but one: the top's timing model at SS is
+2.01 ps optimistic on an APB output against the 2 ps limit, listed in `signoff/pending`
+(see below). Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`) and release 1.0
+commit b6d78b4 (`runs/release_1.rst`).
 
 Changed since 1.1:
 
@@ -34,9 +36,9 @@ Changed since 1.1:
 - The partition's ECO counts port budgets from the registers that sign-off takes at each
   corner (`runs/idp_part_port_hold.rst`).
 
-The figures below are from `make signoff` on the release 1.2 layouts. Nothing stands in
-`signoff/pending`. Figures that rest on the SRAMs' typical-only views (macro timing and
-power, and so IR) are estimates.
+The figures below are from `make signoff` on the release 1.2 layouts. The only row in
+`signoff/pending` is the hand-off model's. Figures that rest on the SRAMs' typical-only
+views (macro timing and power, and so IR) are estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -64,12 +66,16 @@ power, and so IR) are estimates.
 | coverage (lines, branches) | 90% | 100%, 99.3% top; 100%, 99.5% partition |
 | mutants (all, control) | 85%, 70% | 29 of 30, 20 of 20 top; 30 of 30, 20 of 20 partition |
 | scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) |
+| hand-off SDC and models (`make handoff`) | 1 ps, 2 ps | SDC within 0.01 ps of sign-off; models 0.26 ps partition, 2.01 ps top at SS (missed, see below) |
 | `scan_out` outside test mode | known | 0 on all 40 from the reset on, following the chains in shift (`make four-state`) |
 
 Open and known weak points:
 
-- Release 1.2 is not released: `signoff run --release` and `make handoff` with its SDC
-  and model checks have not run on these layouts.
+- The top's hand-off timing model at SS gives the APB arcs up to 2.01 ps more optimistic
+  than OpenSTA times the netlist, against a limit of 2 ps (TT 1.07, FF 0.78 ps). The
+  model writer leaves out the slew that OpenSTA takes from the `pclk` mux's constant
+  `test_mode` input (`runs/release_1_2.rst`, Hand-off). The hand-off SDC and the
+  partition's models pass.
 - The top's hold is the thinnest margin (+6.9 ps at FF), since the partition's hand-off
   models are less optimistic than the abstract's and the top's own flow repairs to its
   extraction (+10.3 ps there). The partition's port hold is +8.3 ps.
