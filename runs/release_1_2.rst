@@ -163,10 +163,11 @@ they cannot write these models instead (``tools/README.rst``, Constant side inpu
 The model of the top at SS is therefore listed as a miss (``signoff/pending``). It is
 0.01 ps over the limit, on APB outputs with 4 ns budgets. A chip timer that reads the
 model and times like OpenSTA sees APB arcs up to 2.01 ps more optimistic than flat
-timing. The select reaches the AND2 from a BUFx2 that timing repair put on
-the inverter's output, with a slew of 176 ps there. A later layout can keep repair off
-that net and drive the select from the inverter beside the mux, so that the constant
-arc's slew stays below the clock's. The TT and FF models, and all three of the partition's, pass.
+timing. Synthesis merged the mux's inverted ``test_mode`` with another
+inverter of the same signal, which serves four loads, and timing repair put a BUFx2 on
+that net, so the select has a slew of 176 ps at the AND2. A later layout can keep the
+mux's own inverter and net through synthesis and repair, as the scan output gates are
+kept, so that the constant arc's slew stays below the clock's. The TT and FF models, and all three of the partition's, pass.
 
 The IR maps, the power rows and the activity of the hand-off come from the runs above.
 ``make notch-access`` passed as part of it (604 pins, 604 nets routed, 0 violations).
