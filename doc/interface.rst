@@ -222,7 +222,7 @@ reset. Fields not listed read 0 and ignore writes.
 =======  ==============  ======  ===========  ==============================================
 offset   name            access  reset        fields
 =======  ==============  ======  ===========  ==============================================
-0x000    ID              RO      0x1D90_0001  identification
+0x000    ID              RO      0x1D90_0002  identification
 0x004    CTRL            RW      0            [0] cg_force: every clock gate open
 0x008    BATCH           RW      0xFF         [7:0] beats: batch size in beats, minus one
 0x00C    STATUS          RO      0x1          [0] idle; [1] bist_busy; [2] ingest_open
@@ -232,7 +232,9 @@ offset   name            access  reset        fields
 0x024    BATCHES_OUT     RO      0            batches whose last inverse beat has left, modulo 2^32
 0x028    DUPLICATES      RO      0            results with verdict duplicate, modulo 2^32
 0x02C    COLLISIONS      RO      0            results with verdict collision, modulo 2^32
-0x030    COUNT_CLEAR     WO      -            writing any value clears the four counters
+0x030    COUNT_CLEAR     WO      -            [0] IDS_IN; [1] BATCHES_OUT; [2] DUPLICATES;
+                                              [3] COLLISIONS: a write clears each counter
+                                              whose bit is 1, or all four if [3:0] is 0
 0x040    BIST_CTRL       WO      -            [0] start
 0x044    BIST_STATUS     RO      0            [0] done; [1] fail; [2] refused
 0x048    BIST_FAIL_TOP   RO      0            [1:0] staging SRAM 0..1; [5:2] inverse bank 0..3
@@ -245,7 +247,12 @@ offset   name            access  reset        fields
   inverse stream has sent every batch's last beat.
 * ``STATUS.ingest_open`` is 1 between the first and last beat of a batch at
   the ingest.
-* A counter increment and a COUNT_CLEAR in the same cycle: the clear wins.
+* A COUNT_CLEAR write clears the counters that its bits [3:0] select. A write
+  with [3:0] at 0 clears all four, as in revision 0x1D90_0001, and bits [31:4]
+  are ignored. A counter that the write does not select keeps its value and
+  goes on counting in that cycle.
+* A counter increment and a COUNT_CLEAR that selects that counter in the same
+  cycle: the clear wins.
 * ``BIST_CTRL.start`` is taken only while ``STATUS.idle`` is 1 and no BIST
   runs. It then clears ``BIST_STATUS`` and both fail registers and starts a
   March test of all 38 macros. ``ids_tready`` stays low until the test ends. At
@@ -308,7 +315,7 @@ APB access during a core reset                            completes with PSLVERR
 APB access in the first cycle after a core reset ends     completes normally
 APB access in the first cycle after ``presetn`` rises     completes at the ninth ``pclk`` edge after the rise, normally
 BIST start while not idle                                 refused, ``BIST_STATUS.refused`` set
-a counter increment in the cycle of COUNT_CLEAR           the counter reads 0 afterwards
+a counter increment in the cycle of COUNT_CLEAR           a selected counter reads 0 afterwards, the others count on
 two engines' results for one lane in one cycle            both delivered, in either order
 ``bist_start`` while a partition's test runs              ignored
 ========================================================  ==============================================================
