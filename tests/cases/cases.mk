@@ -57,4 +57,16 @@ case-spare_table_missing_kind: $(BUILD)/$(CASE_BLOCK)/finish.odb
 	  tclsh scripts/spare_table.tcl $(CASE_BLOCK) $(CASE_BUILD)/spare_table_missing_kind/finish.def \
 	  flow/$(CASE_BLOCK)/setup.tcl $(CELL_LEF)
 
-.PHONY: case-spare_table_missing_kind
+# A copy of the routed top's DEF with one spare inverter wired into a functional net,
+# and ECO data that has no take of it, must fail the table.
+TAKEN_CASE := $(CASE_BUILD)/spare_table_taken_free
+
+case-spare_table_taken_free: $(TOP_BASE).odb
+	@mkdir -p $(TAKEN_CASE)
+	@tclsh tests/cases/spare_table_taken_free/plant.tcl $(TOP_BASE).def \
+	  $(TAKEN_CASE)/finish.def $(TAKEN_CASE)/changes.txt
+	@tests/cases/expect_failure.sh tests/cases/spare_table_taken_free $(TAKEN_CASE)/log \
+	  tclsh scripts/spare_table.tcl -taken $(TAKEN_CASE)/changes.txt idp_top $(TAKEN_CASE)/finish.def \
+	  flow/idp_top/setup.tcl $(CELL_LEF)
+
+.PHONY: case-spare_table_missing_kind case-spare_table_taken_free
