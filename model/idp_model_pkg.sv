@@ -17,7 +17,7 @@ package idp_model_pkg;
   localparam bit [11:0] REG_BIST_FAIL_TOP  = 12'h048;
   localparam bit [11:0] REG_BIST_FAIL_PART = 12'h04C;
 
-  localparam bit [31:0] ID_VALUE       = 32'h1D90_0001;
+  localparam bit [31:0] ID_VALUE       = 32'h1D90_0002;
   localparam bit [31:0] BATCH_RESET    = 32'h0000_00FF;
   localparam bit [31:0] OWNER_LO_RESET = 32'h7654_3210;
   localparam bit [31:0] OWNER_HI_RESET = 32'hFEDC_BA98;
@@ -25,6 +25,18 @@ package idp_model_pkg;
   localparam int STATUS_IDLE        = 0;
   localparam int STATUS_BIST_BUSY   = 1;
   localparam int STATUS_INGEST_OPEN = 2;
+
+  // COUNT_CLEAR bits [3:0]
+  localparam int COUNT_IDS_IN      = 0;
+  localparam int COUNT_BATCHES_OUT = 1;
+  localparam int COUNT_DUPLICATES  = 2;
+  localparam int COUNT_COLLISIONS  = 3;
+  localparam bit [3:0] COUNT_CLEAR_ALL = 4'hF;
+
+  // A write with no counter selected clears all four.
+  function automatic bit [3:0] count_clear_select(bit [31:0] data);
+    return data[3:0] == 4'h0 ? COUNT_CLEAR_ALL : data[3:0];
+  endfunction
 
   localparam int BIST_DONE    = 0;
   localparam int BIST_FAIL    = 1;
@@ -265,14 +277,18 @@ package idp_model_pkg;
       batch = BATCH_RESET;
       owner_lo = OWNER_LO_RESET;
       owner_hi = OWNER_HI_RESET;
-      clear_counters();
+      clear_counters(COUNT_CLEAR_ALL);
     endfunction
 
-    function void clear_counters();
-      ids_in = '0;
-      batches_out = '0;
-      duplicates = '0;
-      collisions = '0;
+    function void clear_counters(bit [3:0] select);
+      if (select[COUNT_IDS_IN])
+        ids_in = '0;
+      if (select[COUNT_BATCHES_OUT])
+        batches_out = '0;
+      if (select[COUNT_DUPLICATES])
+        duplicates = '0;
+      if (select[COUNT_COLLISIONS])
+        collisions = '0;
     endfunction
 
     function bit mapped(bit [11:0] address);
@@ -293,7 +309,7 @@ package idp_model_pkg;
         REG_BATCH:       batch = {24'b0, data[7:0]};
         REG_OWNER_LO:    owner_lo = data;
         REG_OWNER_HI:    owner_hi = data;
-        REG_COUNT_CLEAR: clear_counters();
+        REG_COUNT_CLEAR: clear_counters(count_clear_select(data));
         default: ;
       endcase
     endfunction
