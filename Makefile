@@ -4,6 +4,14 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
+
+# FINAL LAYOUTS
+# The top's final layout is a metal-only ECO of the release 1.2 top, which the flow
+# rebuilds unchanged as the ECO's base (the plan, Revision 0x1D90_0002).
+PART_FINAL = $(BUILD)/idp_part/finish
+TOP_BASE = $(BUILD)/idp_top/finish
+TOP_FINAL = $(BUILD)/idp_top/metal_eco
+final_of = $(if $(filter idp_top,$(1)),$(TOP_FINAL),$(PART_FINAL))
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -58,13 +66,16 @@ logged = mkdir -p $(BUILD)/$(1)/logs && \
   { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 
 # SYNTHESIS
+# A block whose layout is an ECO's base synthesizes the base's RTL (BLOCK_SYNTH_RTL).
+synth_rtl = $(or $($(1)_SYNTH_RTL),$($(1)_RTL))
+
 $(BUILD)/%/synth.stamp: FORCE
-	@$(call content_stamp,$@,$($*_RTL) $($*_SDC) $($*_MACRO_LIB) $($*_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
+	@$(call content_stamp,$@,$(call synth_rtl,$*) $($*_SDC) $($*_MACRO_LIB) $($*_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "$*: synthesis"
 	@$(call logged,$*,synth,$(call block_env,$*) LIBERTY="$(LIB_SLOW)" DONT_USE="$(SYNTH_DONT_USE)" \
-	  RTL_FILES="$($*_RTL)" $(RUN_SYNTHESIS))
+	  RTL_FILES="$(call synth_rtl,$*)" $(RUN_SYNTHESIS))
 
 synth-%: $(BUILD)/%/synth.v
 	@grep -h -E '^(cells|registers|area|worst slack)' $(BUILD)/$*/reports/synth.results
@@ -173,11 +184,16 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/$(call final_stage,$(1)).odb
 views-$(1): abstract-$(1) gds-$(1) routed-image-$(1) $(BUILD)/$(1)/$(1).spef
 
 # SIGN-OFF
-# A whole run takes about twenty minutes and up to 30 GB: run one at a time.
+# A whole run takes about twenty minutes and up to 30 GB: run one at a time. Its record
+# check compares the figures with runs/signoff.csv, which record-BLOCK rewrites after a
+# change that moves them.
 signoff-$(1): views-$(1) $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml
+
+record-$(1): views-$(1) $(BUILD)/$(1)/synth.v
 	signoff run signoff/$(1).toml --record
 
-.PHONY: timing-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1)
+.PHONY: timing-$(1) gds-$(1) routed-image-$(1) views-$(1) signoff-$(1) record-$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -244,9 +260,9 @@ VT_LEVELS := idp_part idp_top
 vt-share: $(addprefix vt-share-,$(VT_LEVELS))
 
 $(addprefix vt-share-,$(VT_LEVELS)): vt-share-%:
-	@test -s $(BUILD)/$*/finish.odb || { echo "$*: $(BUILD)/$*/finish.odb is missing"; exit 1; }
+	@test -s $(call final_of,$*).odb || { echo "$*: $(call final_of,$*).odb is missing"; exit 1; }
 	@$(call logged,$*,vt_share,$(call block_env,$*) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
-	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE=vt_share STAGE_INPUT=$(BUILD)/$*/finish.odb \
+	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE=vt_share STAGE_INPUT=$(call final_of,$*).odb \
 	  STAGE_SCRIPT=scripts/check_vt.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h '^VT: ' $(BUILD)/$*/logs/vt_share.log | head -1
 
@@ -270,17 +286,27 @@ SPARE_LEVELS := idp_part idp_top
 
 spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
 
+# The top's ECO names the spares that it takes. Its base, the layout that placed them, is
+# held to their reach.
+SPARE_TAKEN_idp_top := eco/idp_top/changes.txt
+
 $(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
-	@test -s $(BUILD)/$*/finish.def || { echo "$*: $(BUILD)/$*/finish.def is missing"; exit 1; }
-	@tclsh scripts/spare_table.tcl $* $(BUILD)/$*/finish.def flow/$*/setup.tcl $(CELL_LEF)
+	@test -s $(call final_of,$*).def || { echo "$*: $(call final_of,$*).def is missing"; exit 1; }
+	@tclsh scripts/spare_table.tcl $(addprefix -taken ,$(SPARE_TAKEN_$*)) $* $(call final_of,$*).def \
+	  flow/$*/setup.tcl $(CELL_LEF)
+	@$(if $(SPARE_TAKEN_$*),echo "$*: spares of the ECO's base" && \
+	  tclsh scripts/spare_table.tcl $* $(TOP_BASE).def flow/$*/setup.tcl $(CELL_LEF) | grep '^SPARES')
 
 spare-images: $(addprefix spare-image-,$(SPARE_LEVELS))
 
 $(addprefix spare-image-,$(SPARE_LEVELS)): spare-image-%: $(BUILD)/%/spares.png
 
-$(BUILD)/%/spares.png: $(BUILD)/%/finish.odb flow/lib/spare_image.tcl
+$(BUILD)/idp_part/spares.png: $(PART_FINAL).odb
+$(BUILD)/idp_top/spares.png: $(TOP_FINAL).odb
+
+$(BUILD)/%/spares.png: flow/lib/spare_image.tcl
 	@echo "$*: picture of the spare groups"
-	@$(call logged,$*,spare_image,$(call block_env,$*) IMAGE_DEF=$(BUILD)/$*/finish.def IMAGE_FILE=$@ \
+	@$(call logged,$*,spare_image,$(call block_env,$*) IMAGE_DEF=$(call final_of,$*).def IMAGE_FILE=$@ \
 	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/spare_image.tcl)
 
 .PHONY: spare-table $(addprefix spare-table-,$(SPARE_LEVELS)) spare-images \
@@ -307,10 +333,10 @@ case-ir_sum_drop:
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
 OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing \
-  ir-sum virus-check power-virus notch-access spare-table
+  ir-sum virus-check power-virus notch-access spare-table bench-netlist-idp_top
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
   case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic \
-  case-spare_table_missing_kind
+  case-spare_table_missing_kind case-spare_table_taken_free metal-eco-cases case-count_clear_base_netlist
 
 signoff:
 	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)

@@ -221,6 +221,7 @@ handoff:
 	$(MAKE) --no-print-directory -k $(foreach level,$(HANDOFF_LEVELS),$(call handoff_goals,$(level))) \
 	  notch-access $(VIRUS_ACTIVITY_TARGET) || status=1; \
 	python3 scripts/handoff.py --out $(HANDOFF) --build $(BUILD) --commit "$$(git describe --always --dirty)" \
+	  --layout idp_top=$(TOP_FINAL).def --layout idp_part=$(PART_FINAL).def \
 	  $(foreach view,$(HANDOFF_VIEWS),'$(view)') || status=1; \
 	exit $$status
 

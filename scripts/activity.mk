@@ -92,8 +92,8 @@ power-virus: activity
 	    echo "the power run failed, log in $(POWER_DIR)/power.log"; exit 1; }
 	@grep -h '^POWER: .* activity from' $(POWER_DIR)/power.log
 	@python3 scripts/power_table.py $(POWER_DIR)/power.tsv --scale $(IR_SCALE) \
-	  --window $(call activity_window,$(ACTIVITY_DIR)) --top-layout $(BUILD)/idp_top/finish.def \
-	  --part-layout $(BUILD)/idp_part/finish.def --signoff-top $(POWER_SIGNOFF)/idp_top/report.json \
+	  --window $(call activity_window,$(ACTIVITY_DIR)) --top-layout $(TOP_FINAL).def \
+	  --part-layout $(PART_FINAL).def --signoff-top $(POWER_SIGNOFF)/idp_top/report.json \
 	  --signoff-part $(POWER_SIGNOFF)/idp_part/report.json
 
 # CHECK CASES

@@ -3,9 +3,9 @@
 # another's parasitics or clock latency. The final files are read as they stand, and a
 # missing one stops the check rather than starting a layout step.
 FLAT_DIR := $(BUILD)/checks/flat_timing
-FLAT_TOP_NETLIST := $(BUILD)/idp_top/finish.v
+FLAT_TOP_NETLIST := $(TOP_FINAL).v
 FLAT_TOP_SPEF := $(BUILD)/idp_top/idp_top.spef
-FLAT_PART_NETLIST := $(BUILD)/idp_part/finish.v
+FLAT_PART_NETLIST := $(PART_FINAL).v
 FLAT_PART_SPEF := $(BUILD)/idp_part/idp_part.spef
 FLAT_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 FLAT_MODES := func shift

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
 parser.add_argument("--build", required=True)
 parser.add_argument("--commit", required=True)
+parser.add_argument("--layout", action="append", default=[], help="LEVEL=DEF, the final layout of a level")
 parser.add_argument("views", nargs="+", help="LEVEL|VIEW|TARGET|SOURCE|NAME")
 args = parser.parse_args()
 
@@ -57,11 +58,21 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+# LAYOUTS
+# A level's final layout is finish.def unless --layout names another.
+def final_def(level):
+    for entry in args.layout:
+        name, _, path = entry.partition("=")
+        if name == level:
+            return path
+    return os.path.join(args.build, level, "finish.def")
+
+
 # FIGURES
 # Read from the copied views, the layouts' DEF and scan reports, and each level's
 # sign-off results where they exist.
 def die_polygon(level):
-    path = os.path.join(args.build, level, "finish.def")
+    path = final_def(level)
     units = None
     with open(path) as handle:
         for line in handle:
@@ -259,7 +270,7 @@ for level in sorted({view["level"] for view in views}):
                     "FW": "MXR90", "FE": "MYR90"}
     blocks = []
     levels = {view["level"] for view in views} - {level}
-    with open(os.path.join(args.build, level, "finish.def")) as handle:
+    with open(final_def(level)) as handle:
         units = 1000
         for line in handle:
             found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)

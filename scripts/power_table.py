@@ -54,7 +54,8 @@ def main():
     partitions = sorted(block for block in simulated if block != top)
 
     # LAYOUT
-    print(f"POWER: layouts idp_top finish.def {layouts['idp_top'][:12]}, idp_part finish.def "
+    print(f"POWER: layouts idp_top {os.path.basename(args.top_layout)} {layouts['idp_top'][:12]}, idp_part "
+          f"{os.path.basename(args.part_layout)} "
           f"{layouts['idp_part'][:12]}; virus window {start} to {end} ns; TT corner")
 
     # TABLE
@@ -96,8 +97,8 @@ def main():
         print(f"POWER: no comparison, sign-off reports missing ({args.signoff_top}, {args.signoff_part})")
         return
     same = {
-        "idp_top": top_report.get("inputs", {}).get("build/idp_top/finish.def") == layouts["idp_top"],
-        "idp_part": part_report.get("inputs", {}).get("build/idp_part/finish.def") == layouts["idp_part"],
+        "idp_top": top_report.get("inputs", {}).get(args.top_layout) == layouts["idp_top"],
+        "idp_part": part_report.get("inputs", {}).get(args.part_layout) == layouts["idp_part"],
     }
     print("POWER: sign-off runs on " + ", ".join(
         f"{name} {'the same layout' if same[name] else 'another layout'}" for name in ("idp_top", "idp_part")))
