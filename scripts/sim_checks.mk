@@ -24,9 +24,9 @@ sim_netlist = mkdir -p $(dir $(2)) && \
 
 # $(call level_netlists,folder,level) copies the level's netlist and, under the top, the
 # partition's.
-level_netlists = $(call sim_netlist,$(BUILD)/idp_part/finish.v,$(1)/idp_part.v) \
-  $(if $(filter idp_top,$(2)),&& $(call sim_netlist,$(BUILD)/idp_top/finish.v,$(1)/idp_top.v))
-level_inputs = $(BUILD)/idp_part/finish.v $(if $(filter idp_top,$(2)),$(BUILD)/idp_top/finish.v)
+level_netlists = $(call sim_netlist,$(PART_FINAL).v,$(1)/idp_part.v) \
+  $(if $(filter idp_top,$(2)),&& $(call sim_netlist,$(TOP_FINAL).v,$(1)/idp_top.v))
+level_inputs = $(PART_FINAL).v $(if $(filter idp_top,$(2)),$(TOP_FINAL).v)
 
 # SCAN SHIFT
 # Every chain of the final netlist shifts a pattern of its own at 10 ns in shift mode.
@@ -192,3 +192,31 @@ sim-cases: $(addprefix case-,$(SIM_CASES))
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) four-state four-state-rtl four-state-idp_top \
   bench-sim bist-netlist $(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS)) sim-cases $(addprefix case-,$(SIM_CASES))
+
+# BENCH ON THE NETLISTS
+# The bench's dedup run, which holds the checks of COUNT_CLEAR and ID, on a netlist of
+# the top with the partition's final netlist in all four instances. On the final
+# netlists it must pass. The case runs it on the top of release 1.2, revision
+# 0x1D90_0001, where the checks of revision 0x1D90_0002 must fail.
+BENCH_NETLIST = $(SIM_CHECKS)/bench_netlist
+BENCH_NETLIST_RUN := +test=dedup
+BENCH_PASS_LINE := ^BENCH PASS$$
+BENCH_NETLIST_CASES := count_clear_base_netlist
+
+bench-netlist-idp_top: BENCH_NETLIST_TOP = $(TOP_FINAL)
+bench-netlist-idp_top: BENCH_NETLIST_DIR = $(BENCH_NETLIST)/idp_top
+
+case-count_clear_base_netlist: BENCH_NETLIST_TOP = $(TOP_BASE)
+case-count_clear_base_netlist: BENCH_NETLIST_DIR = $(BENCH_NETLIST)/cases/count_clear_base_netlist
+case-count_clear_base_netlist: BENCH_NETLIST_EXPECT = tests/cases/expect_failure.sh \
+  tests/cases/count_clear_base_netlist $(BENCH_NETLIST)/cases/count_clear_base_netlist/log
+
+bench-netlist-idp_top $(addprefix case-,$(BENCH_NETLIST_CASES)):
+	@echo "idp_top: the bench's dedup run on $(BENCH_NETLIST_TOP).v and $(PART_FINAL).v"
+	@$(call require,$(PART_FINAL).v $(BENCH_NETLIST_TOP).v $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
+	@$(call sim_netlist,$(PART_FINAL).v,$(BENCH_NETLIST_DIR)/idp_part.v)
+	@$(call sim_netlist,$(BENCH_NETLIST_TOP).v,$(BENCH_NETLIST_DIR)/idp_top.v)
+	@$(call bist_netlist_files,$(BENCH_NETLIST_DIR),idp_top)
+	@$(BENCH_NETLIST_EXPECT) $(call bist_netlist_run,$(BENCH_NETLIST_DIR),idp_top,dedup,$(BENCH_NETLIST_RUN),$(BENCH_PASS_LINE),1)
+
+.PHONY: bench-netlist-idp_top $(addprefix case-,$(BENCH_NETLIST_CASES))
