@@ -90,7 +90,35 @@ workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# ECO
+# The top is the metal-only ECO of release 1.2's top, which the flow rebuilds byte for
+# byte as its base, and its netlist is proved against the current RTL synthesized afresh.
+[frozen]
+start = "build/idp_top/finish.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "revision 0x1D90_0002 of the register block (per-counter COUNT_CLEAR, ID) and the pclk mux's own select are made in metal on release 1.2's spare cells, and the router routes only the changed nets, on M1 to M7"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 [files]
-synth = "build/idp_top/synth.v"
-def = "build/idp_top/finish.def"
-gds = "build/idp_top/finish.gds"
+synth = "build/idp_top/resynth/synth.v"
+def = "build/idp_top/metal_eco.def"
+gds = "build/idp_top/metal_eco.gds"
