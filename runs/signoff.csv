@@ -26,11 +26,11 @@ idp_top,core_area_um2,162445
 idp_top,die_area_um2,162445
 idp_top,excepted_endpoints,2388
 idp_top,exceptions,14
-idp_top,hold_slack_ns,0.006884
+idp_top,hold_slack_ns,0.006878
 idp_top,max_delays_ns,2
 idp_top,period_ns,1
 idp_top,power_mw,371.302
-idp_top,setup_slack_ns,0.055231
-idp_top,synth_cells,21449
+idp_top,setup_slack_ns,0.055225
+idp_top,synth_cells,21115
 idp_top,timed_endpoints,27574
-idp_top,wire_length_um,610644
+idp_top,wire_length_um,610832
