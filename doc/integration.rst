@@ -100,11 +100,10 @@ written.
   2 ps optimistic against the timing of the netlist with the SPEF at its corner, at
   zero slew and a 5 fF load.
 
-The top's model at SS misses the second check by 0.01 ps. OpenSTA takes the slew of the
-arc from the ``pclk`` mux's ``test_mode`` input, constant in functional mode, as the
-clock's, and the model writer does not, so the model gives every APB arc as if ``pclk``
-came 1.8 ps early. The APB budgets are 4 ns each way, so the chip can take the model as
-it is or add 2 ps of margin on ``pclk``.
+In release 1.2 the top's model at SS missed the second check by 0.01 ps, because the
+select of the ``pclk`` mux arrived slowly and OpenSTA, unlike the model writer, takes the
+slew of that constant input into the clock's. Release 1.3 gives the select a net of its
+own (Revision 0x1D90_0002), and every model passes.
 
 The kit's clock gates have a ``when`` condition on their falling clock arc, under which
 OpenSTA stops the clock at every gate in shift mode. Sign-off and the check read the
@@ -282,6 +281,56 @@ them from the final DEF of each level.
 - The partitions' spares are inside the partition's hardened layout and can only be used
   in a change of the partition. The chip sees no spare pin and no spare in the timing
   models, whose arcs the open outputs do not touch.
+
+Revision 0x1D90_0002
+--------------------
+
+Release 1.3 is revision 0x1D90_0002 of the register block (``ID`` reads 0x1D90_0002). A
+write to ``COUNT_CLEAR`` (0x030) clears the counters whose bits are 1 in [3:0]:
+
+===  ===============  ======
+bit  counter          offset
+===  ===============  ======
+0    ``IDS_IN``       0x020
+1    ``BATCHES_OUT``  0x024
+2    ``DUPLICATES``   0x028
+3    ``COLLISIONS``   0x02C
+===  ===============  ======
+
+A write whose [3:0] is 0 clears all four, as every write did in revision 0x1D90_0001,
+so software written for release 1.2 works unchanged. Bits [31:4] are ignored. A clear
+wins over an increment in the same cycle for the counters that it selects, and the
+others count on in that cycle. Software that clears the per-batch counts writes 0xC and
+keeps the running ``IDS_IN`` and ``BATCHES_OUT``.
+
+The change was made on release 1.2's top in metal only, so the chip may keep 1.2's base
+masks. Every cell stands where it stood in 1.2, with its size, and the top's wires on M8
+and M9 and the vias V7 to V9 are 1.2's. The changed nets are routed on M1 to M7. The
+partition did not change. The ECO takes 13 spare cells of the top:
+
+=====================  =====  =====================================================
+spare                  cell   function
+=====================  =====  =====================================================
+``spare_20_nor2_0``    NOR2   [1:0] of the write are 0
+``spare_83_nor2_0``    NOR2   [3:2] of the write are 0
+``spare_20_ao22_0``    AO22   clear enable: core reset, or [3:0] all 0
+``spare_51_oai21_0``   OAI21  ``IDS_IN`` clear, inverted
+``spare_51_inv_0``     INV    ``IDS_IN`` clear
+``spare_20_oai21_0``   OAI21  ``BATCHES_OUT`` clear, inverted
+``spare_20_inv_0``     INV    ``BATCHES_OUT`` clear
+``spare_83_or2_0``     OR2    ``DUPLICATES`` selected
+``spare_51_and2_0``    AND2   ``DUPLICATES`` clear
+``spare_20_or2_0``     OR2    ``COLLISIONS`` selected
+``spare_20_and2_0``    AND2   ``COLLISIONS`` clear
+``spare_51_or2_0``     OR2    ``ID`` bit 1
+``spare_83_inv_0``     INV    select of the APB clock mux's functional AND
+=====================  =====  =====================================================
+
+Each of the 79 loads of the old counter clear moved to its own counter's clear, and the
+read multiplexer's bit 0 lost the ``ID`` decode. ``eco/idp_top/changes.txt`` lists every
+connection made and broken. The new select of the APB clock mux takes its slew off
+``pclk``, so the top's timing models now agree with OpenSTA on the APB arcs (see the
+figures table).
 
 BIST
 ----
