@@ -28,22 +28,23 @@ signal pins                      425 west, 291 south, 302 notch west, 302 notch 
 supply pins                      M9 straps, 4,598 VDD and 4,522 VSS rectangles              ``runs/handoff_2.rst``
 metal past the outline           23 nm at the south and north edges                         ``runs/handoff_2.rst``
 bumps                            24 VDD and 24 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_2.rst``
-power, virus window (TT)         371.3 mW for the top with its partitions, 74.3 mW          ``runs/release_1_2.rst``
+power, virus window (TT)         371.3 mW for the top with its partitions, 74.3 mW          ``runs/release_1_3.rst``
                                  a partition
 current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
-static IR, virus window          top 1.34% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_2.rst``
-IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_2.rst``
-mean arrival of ``clk``          473 ps SS, 340 ps TT, 263 ps FF                            ``runs/release_1_2.rst``
-mean arrival of ``pclk``         125 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_2.rst``
-slack, func                      setup +55.2 ps at SS, hold +9.2 ps at FF (+6.9 in shift)   ``runs/release_1_2.rst``
-spare groups                     35 a partition (18 cells each), 102 at the top (13 each)   ``runs/release_1_2.rst``
+static IR, virus window          top 1.34% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_3.rst``
+IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_3.rst``
+mean arrival of ``clk``          473 ps SS, 340 ps TT, 263 ps FF                            ``runs/release_1_3.rst``
+mean arrival of ``pclk``         125 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_3.rst``
+slack, func                      setup +55.2 ps at SS, hold +9.2 ps at FF (+6.9 in shift)   ``runs/release_1_3.rst``
+spare groups                     35 a partition (18 cells each), 102 at the top (13 each),  ``runs/release_1_3.rst``
+                                 13 of the top's spares taken by the ECO
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
-wire, SPEF                       top 38,395 nets of 92.60 pF, partition 34,494 of 40.29 pF  ``runs/release_1_2.rst``
-port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_2.rst``
+wire, SPEF                       top 38,407 nets of 92.62 pF, partition 34,494 of 40.29 pF  ``runs/release_1_3.rst``
+port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_3.rst``
                                  levels, modes and corners
-model arcs against the netlist   at most 0.26 ps optimistic on the partition, and 2.01 ps   ``runs/release_1_2.rst``
-                                 on the top's APB arcs at SS (limit 2 ps, see below)
+model arcs against the netlist   at most 0.26 ps optimistic on the partition and 0.82 ps    ``runs/release_1_3.rst``
+                                 on the top, both at SS (limit 2 ps)
 DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================
 

@@ -40,4 +40,8 @@ record                                        stage reached       WNS     TNS   
 ``idp_part_port_hold.rst`` (partition)        sign-off slack      +21.3   0      +9.5
 ``release_1_2.rst`` (partition)               release             +34.5   0      +8.3   0         0    4,931
 ``release_1_2.rst`` (top)                     release             +55.2   0      +6.9   1 edge    0    4,894
+``idp_top_metal_eco.rst`` (base, rebuilt)     finish, extracted   +47.1   0      +10.3  1 edge    0    4,894
+``idp_top_metal_eco.rst`` (metal ECO)         ECO, extracted      +47.1   0      +10.3  1 edge    0    4,894
+``release_1_3.rst`` (partition)               release             +34.5   0      +8.3   0         0    4,931
+``release_1_3.rst`` (top)                     release             +55.2   0      +6.9   1 edge    0    4,894
 ============================================  ==================  ======  =====  =====  ========  ===  =========

@@ -13,32 +13,39 @@ register files in all.
 
 ## Status
 
-Release 1.2 is commit 1570036 (`runs/release_1_2.rst`), a new layout of both levels on
-the frozen outlines. In a clean clone beside the locked limits, `make signoff` rebuilt
-both levels and passed with every own script and planted case (25 steps passed, 0
-failed), and `signoff run --release` gave SIGNOFF PASS at both levels. `make handoff`
-wrote every view, and all its checks passed but one: the top's timing model at SS is
-2.01 ps optimistic on an APB output against the 2 ps limit, listed in `signoff/pending`
-(see below). Release 1.1 is commit 4aae94b (`runs/release_1_1.rst`) and release 1.0
-commit b6d78b4 (`runs/release_1.rst`).
+Release 1.3 is commit 55d2a8b (`runs/release_1_3.rst`): release 1.2's layout with a
+metal-only ECO of the top for revision 0x1D90_0002 of the register block. In a clean
+clone beside the locked limits, `make signoff` rebuilt release 1.2's layouts byte for byte
+from an empty build folder, made the ECO on them, and passed with every own script and
+planted case. `signoff run --release` gave SIGNOFF PASS at both levels, with `record`
+comparing the rebuilt layouts with `runs/signoff.csv` and `frozen` holding the top to
+release 1.2's. `make handoff` passed every check. Release 1.2 is commit 1570036
+(`runs/release_1_2.rst`), release 1.1 commit 4aae94b (`runs/release_1_1.rst`) and
+release 1.0 commit b6d78b4 (`runs/release_1.rst`).
 
-Changed since 1.1:
+Changed since 1.2:
 
-- The top's RTL holds every `scan_out` at 0 while `test_mode` is 0, with an AND gate on
-  `test_mode` for each port (`doc/interface.rst`). Sign-off's `equiv` and `rtl` compare
-  all 40 ports, and the patch stage of 1.1 is gone. The four-state check also toggles
-  `test_mode` in shift and watches the ports follow their chains.
-- Both levels hold spare cell groups for fixes in metal: 35 in the partition and 102 at
-  the top, every standard cell within 20 um of a group of each kind (the plan, Spare
-  cells; `make spare-table`, `make spare-images`).
-- The top's flow and sign-off read the partition's timing models from the hand-off
-  extraction (`runs/idp_top_handoff_models.rst`).
-- The partition's ECO counts port budgets from the registers that sign-off takes at each
-  corner (`runs/idp_part_port_hold.rst`).
+- `COUNT_CLEAR` clears only the counters that bits [3:0] of the write select, and all
+  four when [3:0] is 0, as before. `ID` reads 0x1D90_0002 (`doc/interface.rst`,
+  Registers). The bench checks each case in its dedup run, which passes on the RTL and
+  the ECO'd netlist and fails on release 1.2's top (`make case-count_clear_base_netlist`).
+- The change is a metal-only ECO of release 1.2's top on 13 of its spare cells
+  (`eco/idp_top/changes.txt`, the stage `metal_eco`). The flow rebuilds 1.2's layouts as
+  the base, with the register block taken back by the ECO's patch (the plan, Revision
+  0x1D90_0002). Sign-off's `[frozen]` finds no cell added, removed, moved or resized, and
+  M8, M9 and V7 to V9 unchanged, and `equiv` and `rtl` prove the ECO'd top against the new
+  RTL. The partition did not change.
+- The same ECO gives the APB clock mux its own select, so the top's hand-off timing models
+  now pass at SS, TT and FF (`runs/idp_top_metal_eco.rst`). `signoff/pending` is empty.
+- `make signoff` no longer writes `runs/signoff.csv`, so `record` judges a rebuild.
+  `make record-idp_part` and `make record-idp_top` write it after a change that moves the
+  figures.
+- `make spare-table` names the spares that the ECO took and counts only the free ones.
 
-The figures below are from `make signoff` on the release 1.2 layouts. The only row in
-`signoff/pending` is the hand-off model's. Figures that rest on the SRAMs' typical-only
-views (macro timing and power, and so IR) are estimates.
+The figures below are from the release 1.3 run in the clean clone (`make signoff`, the
+release runs and `make handoff` at commit 55d2a8b). `signoff/pending` has no row. Figures
+that rest on the SRAMs' typical-only views (macro timing and power, and so IR) are
+estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -59,23 +66,19 @@ views (macro timing and power, and so IR) are estimates.
 | static IR, partition, at virus power | 0.8% | 0.39% VDD, 0.41% VSS (74.3 mW) |
 | IR at each partition instance, both levels, 1.25 x virus | 3% | 0.99% VDD, 1.09% VSS (`make ir-sum`) |
 | IR at the top alone, 1.25 x virus | 3% | 1.68% VDD, 1.90% VSS |
-| cells | about 122,000 | 130,061 synthesized over both levels (27,153 a partition, 21,449 top); spares apart: 630 a partition, 1,326 top |
-| spare cells | 1 to 2% of cell area | 1.2% partition, 2.8% top (see below) |
+| cells | about 122,000 | 130,061 synthesized over both levels for the layout (27,153 a partition, 21,449 top), spares apart: 630 a partition, 1,326 top; the current RTL synthesizes to 21,115 top cells, against which the ECO'd top is proved |
+| spare cells | 1 to 2% of cell area | 1.2% partition, 2.8% top (see below); 13 of the top's taken by the 1.3 ECO (`make spare-table`) |
 | macros | 38 | 38, BIST passing on the final netlists (`make bist-netlist`) |
 | DRC, LVS, routing | clean | 0 violations at both levels |
-| coverage (lines, branches) | 90% | 100%, 99.3% top; 100%, 99.5% partition |
+| coverage (lines, branches) | 90% | 100%, 99.4% top; 100%, 99.5% partition |
 | mutants (all, control) | 85%, 70% | 29 of 30, 20 of 20 top; 30 of 30, 20 of 20 partition |
 | scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) |
-| hand-off SDC and models (`make handoff`) | 1 ps, 2 ps | SDC within 0.01 ps of sign-off; models 0.26 ps partition, 2.01 ps top at SS (missed, see below) |
+| hand-off SDC and models (`make handoff`) | 1 ps, 2 ps | SDC within 0.01 ps of sign-off; models at most 0.26 ps optimistic partition, 0.82 ps top (SS) |
+| metal ECO of the top, against release 1.2 (`[frozen]`) | no cell added, removed, moved or resized | 0, 0, 0 and 0; 36 nets rerouted on M1 to M7, M8, M9 and V7 to V9 unchanged; `equiv` and `rtl` pass |
 | `scan_out` outside test mode | known | 0 on all 40 from the reset on, following the chains in shift (`make four-state`) |
 
 Open and known weak points:
 
-- The top's hand-off timing model at SS gives the APB arcs up to 2.01 ps more optimistic
-  than OpenSTA times the netlist, against a limit of 2 ps (TT 1.07, FF 0.78 ps). The
-  model writer leaves out the slew that OpenSTA takes from the `pclk` mux's constant
-  `test_mode` input (`runs/release_1_2.rst`, Hand-off). The hand-off SDC and the
-  partition's models pass.
 - The top's hold is the thinnest margin (+6.9 ps at FF), since the partition's hand-off
   models are less optimistic than the abstract's and the top's own flow repairs to its
   extraction (+10.3 ps there). The partition's port hold is +8.3 ps.
@@ -83,6 +86,18 @@ Open and known weak points:
   fill about a ninth of its rows over the southwest quadrant, the spines and the feed
   channel, and the 20 um reach takes 102 groups there (the plan, Spare cells).
 - Spare flops are on no scan chain, so a fix that uses one is not tested by scan.
+- The ECO took the NOR2, AND2, OAI21 and OR2 of the spare groups nearest the register
+  block, so cells there are now 23.5 to 30.7 um from a free spare of those kinds, past
+  the 20 um reach. The base, which placed the spares, meets the reach.
+- The bench sweeps COUNT_CLEAR writes across busy traffic, but no check at the ports can
+  tell that a write landed in a cycle where all four counters increment. A probe inside
+  the RTL, run once outside the bench, saw one such write for each of the two selections.
+  A selected counter is only checked against bounds after such a write, so a fault in
+  which its increment wins over the clear would pass the bench. `equiv` and `rtl` prove
+  the netlist against the RTL, which states the order.
+- The ECO's base is rebuilt from the ECO's patch taken back out of the current register
+  block, and checked against release 1.2's file by its checksum. A later change to
+  `rtl/top/idp_regs.sv` must update the patch too, or the base stops building.
 - The top's mutant survivor (`test_mode` stuck at 1 on one scan output gate) cannot be
   seen by any bench on the RTL, where every gate's chain input is 0. The four-state
   check on the netlist covers such a fault.
@@ -120,18 +135,22 @@ steps passed and failed.
 | `make place-idp_part`, `make place-idp_top` | a level to detailed placement |
 | `make views-idp_part` | routed partition, its abstract (LEF), timing models (SS, TT, FF), GDS, SPEF, picture |
 | `make handoff-models-idp_part` | the partition's timing models (SS, TT, FF) from the hand-off SPEF, which the top's flow and sign-off read (`runs/idp_top_handoff_models.rst`) |
-| `make views-idp_top` | routed top on the partition's abstract and hand-off models, timing of both modes, merged GDS, picture |
+| `make views-idp_top` | routed top on the partition's abstract and hand-off models, with the metal ECO (`metal_eco`) on release 1.2's layout, timing of both modes, merged GDS, picture |
+| `make resynth-idp_top` | the top's current RTL synthesized again, against which sign-off proves the ECO'd top |
+| `make metal-eco-cases` | change data that the metal ECO must refuse: a cell that is no spare, a spare already taken, a spare out of reach |
 | `make abstract-idp_top` | the top's abstract (LEF) and timing models (SS, TT, FF), for a chip that places it |
 | `make handoff` | views of both levels for the chip in `build/handoff/`, with a manifest and a table of figures. The SDC is one file a mode and corner and needs no other file, and the timing models come from the hand-off SPEF (`runs/handoff_3.rst`) |
 | `make check-handoff-sdc-idp_top`, `make check-handoff-models-idp_top` (and `-idp_part`) | the hand-off SDC within 1 ps of sign-off's port slacks, and no model arc more than 2 ps optimistic against the netlist |
 | `make notch-access` | a chip's wires routed to every pin on the top's notch edges, on its abstract |
-| `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level |
+| `make signoff-idp_part`, `make signoff-idp_top` | the whole sign-off run of a level, its figures compared with `runs/signoff.csv` |
+| `make record-idp_part`, `make record-idp_top` | the same run, writing its figures into `runs/signoff.csv` after a change that moves them |
 | `make signoff` | both levels from a clean checkout to GDS and sign-off, then the own scripts below |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make vt-share`, `make ir-sum` | the own sign-off scripts |
 | `make activity`, `make virus-check`, `make power-virus` | the virus window's activity as SAIF, the check that it is the virus, and the power of each level and partition instance (`doc/power.rst`) |
 | `make bist-netlist` (`-idp_part`, `-idp_top`) | BIST of all 38 macros on the final netlists, passing and with the bench's fault list |
 | `make bench-sim` | every bench run on the RTL in the simulator |
-| `make spare-table` | spare cells of each level's final layout by kind and group, with the farthest standard cell from a group of each kind (the plan, Spare cells) |
+| `make bench-netlist-idp_top` | the bench's dedup run, with the COUNT_CLEAR and ID checks, on the final netlists |
+| `make spare-table` | spare cells of each level's final layout by kind and group, the spares that the ECO took, and the farthest standard cell from a free spare of each kind (the plan, Spare cells) |
 | `make spare-images` | a picture of each routed level with its spare groups marked |
 
 The build goes to `build/`, which may be a link to a cache folder. Stages are
@@ -151,6 +170,7 @@ tclsh. Everything that names those four tools lives in `tools/`.
 | `rtl/` | SystemVerilog of both levels, shared cells, macro models |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
+| `eco/` | the top's metal ECO: its change data, its RTL patch and the script that lists the clear's load moves |
 | `flow/` | Tcl flow library and each level's stage scripts |
 | `tools/` | command lines, synthesis script and hooks of the four tools |
 | `signoff/` | sign-off configuration, locked limits, bump sources |
