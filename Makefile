@@ -5,13 +5,29 @@ SHELL := /bin/bash
 
 BUILD := build
 
+# SPEED GRADES
+# The 1.0 GHz grade has levels idp_part and idp_top. Another grade (GRADE=1g2) lays out
+# the same RTL again under levels of its own, idp_part_1g2 and idp_top_1g2, each with its
+# build folder, sign-off configuration and settings (the plan, Speed grade 1.2 GHz).
+GRADE ?=
+GRADES := 1g2
+$(if $(filter-out $(GRADES),$(GRADE)),$(error GRADE=$(GRADE) is not one of: $(GRADES)))
+PART := idp_part$(if $(GRADE),_$(GRADE))
+TOP := idp_top$(if $(GRADE),_$(GRADE))
+
+# The core period in ps, which every constraint file of the core takes from here.
+CORE_PERIOD := $(if $(GRADE),833,1000)
+CORE_PERIOD_NS := $(if $(GRADE),0.833,1.0)
+export CORE_PERIOD GRADE
+
 # FINAL LAYOUTS
-# The top's final layout is a metal-only ECO of the release 1.2 top, which the flow
-# rebuilds unchanged as the ECO's base (the plan, Revision 0x1D90_0002).
-PART_FINAL = $(BUILD)/idp_part/finish
-TOP_BASE = $(BUILD)/idp_top/finish
-TOP_FINAL = $(BUILD)/idp_top/metal_eco
-final_of = $(if $(filter idp_top,$(1)),$(TOP_FINAL),$(PART_FINAL))
+# The 1.0 GHz top's final layout is a metal-only ECO of the release 1.2 top, which the flow
+# rebuilds unchanged as the ECO's base (the plan, Revision 0x1D90_0002). The 1.2 GHz
+# grade is laid out from the current RTL and has no metal ECO.
+PART_FINAL = $(BUILD)/$(PART)/finish
+TOP_BASE = $(BUILD)/$(TOP)/finish
+TOP_FINAL = $(BUILD)/$(TOP)/$(if $(GRADE),finish,metal_eco)
+final_of = $(if $(filter $(TOP),$(1)),$(TOP_FINAL),$(PART_FINAL))
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,7 +35,8 @@ include tools/tools.mk
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-VT := R L
+# The 1.2 GHz grade may use SLVT cells as well.
+VT := R L $(if $(GRADE),SL)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -49,9 +66,9 @@ rtl_list = $(if $(wildcard $(1)),$(shell sed -e 's#//.*##' -e '/^[[:space:]]*$$/
   rtl/common/idp_pkg.sv $(filter-out rtl/common/idp_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard $(2)/*.sv))
 
 include $(wildcard flow/*/block.mk)
-BLOCKS := $(patsubst flow/%/block.mk,%,$(wildcard flow/*/block.mk))
+BLOCKS := $(PART)
 
-block_env = BLOCK=$(1) DESIGN_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+block_env = BLOCK=$(1) FLOW_DIR=$($(1)_FLOW) DESIGN_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
   MODE_SDC="$($(1)_MODE_SDC)" MACRO_LEF="$($(1)_MACRO_LEF)" MACRO_LIB="$($(1)_MACRO_LIB)"
 
 # CONTENT STAMPS
@@ -70,7 +87,7 @@ logged = mkdir -p $(BUILD)/$(1)/logs && \
 synth_rtl = $(or $($(1)_SYNTH_RTL),$($(1)_RTL))
 
 $(BUILD)/%/synth.stamp: FORCE
-	@$(call content_stamp,$@,$(call synth_rtl,$*) $($*_SDC) $($*_MACRO_LIB) $($*_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
+	@$(call content_stamp,$@,$(call synth_rtl,$*) $($*_SDC) $($*_MACRO_LIB) $($*_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE)$(if $(GRADE), $(CORE_PERIOD)))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "$*: synthesis"
@@ -86,19 +103,19 @@ synth-%: $(BUILD)/%/synth.v
 # The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS adds further
 # inputs of one stage.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) $($(1)_FLOW)/setup.tcl $(wildcard $($(1)_FLOW)/setup_$(GRADE).tcl) $($(1)_FLOW)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	@$$(call content_stamp,$$@,$$(call stage_inputs,$(1),$(3),$(2)),$$(LIB_SLOW) $$(DONT_USE) $$(call tree_env,$(1),$(2)))
+	@$$(call content_stamp,$$@,$$(call stage_inputs,$(1),$(3),$(2)),$$(LIB_SLOW) $$(DONT_USE) $$(call tree_env,$(1),$(2))$$(if $$(GRADE), $$(CORE_PERIOD)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): $(2)"
 	@$$(call logged,$(1),$(2),$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
-	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=flow/$(1)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
+	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=$($(1)_FLOW)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h -E '^(OUTLINE|CELLS|SCAN|CLOCKS|TIMING|ROUTING|ECO):' $(BUILD)/$(1)/logs/$(2).log || true
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -255,7 +272,7 @@ include scripts/activity.mk
 
 # SLVT share of each level's final layout.
 SLVT_LIMIT_PCT := 32
-VT_LEVELS := idp_part idp_top
+VT_LEVELS := $(PART) $(TOP)
 
 vt-share: $(addprefix vt-share-,$(VT_LEVELS))
 
@@ -266,23 +283,23 @@ $(addprefix vt-share-,$(VT_LEVELS)): vt-share-%:
 	  STAGE_SCRIPT=scripts/check_vt.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h '^VT: ' $(BUILD)/$*/logs/vt_share.log | head -1
 
-case-vt_share_slvt: $(BUILD)/idp_part/finish.odb
+case-vt_share_slvt: $(BUILD)/$(PART)/finish.odb
 	@tests/cases/expect_failure.sh tests/cases/vt_share_slvt $(CASE_BUILD)/vt_share_slvt/log \
 	  env $(call case_env,vt_share_slvt) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE_INPUT=$< \
 	  $(RUN_ROUTER) flow/lib/stage.tcl
 
 # Floorplan targets of the routed partition, as the top's are checked on its routed layout.
-routed-targets-idp_part: $(BUILD)/idp_part/finish.odb
-	@echo "idp_part: floorplan and scan targets of the routed partition"
-	@$(call logged,idp_part,routed_targets,$(call block_env,idp_part) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
+routed-targets-$(PART): $(BUILD)/$(PART)/finish.odb
+	@echo "$(PART): floorplan and scan targets of the routed partition"
+	@$(call logged,$(PART),routed_targets,$(call block_env,$(PART)) LIBERTY="$(LIB_SLOW)" DONT_USE="$(DONT_USE)" \
 	  STAGE=routed_targets STAGE_INPUT=$< STAGE_SCRIPT=scripts/check_targets.tcl SAVE_STAGE=0 $(RUN_ROUTER) flow/lib/stage.tcl)
-	@grep -h '^TARGETS' $(BUILD)/idp_part/logs/routed_targets.log
+	@grep -h '^TARGETS' $(BUILD)/$(PART)/logs/routed_targets.log
 
-.PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-idp_part
+.PHONY: vt-share $(addprefix vt-share-,$(VT_LEVELS)) case-vt_share_slvt routed-targets-$(PART)
 
 # Spare cells of each level's final layout, against the mix and reach of the level's
 # settings, and a picture of each with its spare groups marked.
-SPARE_LEVELS := idp_part idp_top
+SPARE_LEVELS := $(PART) $(TOP)
 
 spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
 
@@ -293,16 +310,16 @@ SPARE_TAKEN_idp_top := eco/idp_top/changes.txt
 $(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
 	@test -s $(call final_of,$*).def || { echo "$*: $(call final_of,$*).def is missing"; exit 1; }
 	@tclsh scripts/spare_table.tcl $(addprefix -taken ,$(SPARE_TAKEN_$*)) $* $(call final_of,$*).def \
-	  flow/$*/setup.tcl $(CELL_LEF)
+	  $($*_FLOW)/setup.tcl $(CELL_LEF)
 	@$(if $(SPARE_TAKEN_$*),echo "$*: spares of the ECO's base" && \
-	  tclsh scripts/spare_table.tcl $* $(TOP_BASE).def flow/$*/setup.tcl $(CELL_LEF) | grep '^SPARES')
+	  tclsh scripts/spare_table.tcl $* $(TOP_BASE).def $($*_FLOW)/setup.tcl $(CELL_LEF) | grep '^SPARES')
 
 spare-images: $(addprefix spare-image-,$(SPARE_LEVELS))
 
 $(addprefix spare-image-,$(SPARE_LEVELS)): spare-image-%: $(BUILD)/%/spares.png
 
-$(BUILD)/idp_part/spares.png: $(PART_FINAL).odb
-$(BUILD)/idp_top/spares.png: $(TOP_FINAL).odb
+$(BUILD)/$(PART)/spares.png: $(PART_FINAL).odb
+$(BUILD)/$(TOP)/spares.png: $(TOP_FINAL).odb
 
 $(BUILD)/%/spares.png: flow/lib/spare_image.tcl
 	@echo "$*: picture of the spare groups"
@@ -320,28 +337,47 @@ IR_INSTANCES := u_part0 u_part1 u_part2 u_part3
 IR_SUPPLY_V := 0.7
 
 ir-sum:
-	@tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(BUILD)/signoff/idp_part/ir "$(IR_INSTANCES)" \
+	@tclsh scripts/ir_sum.tcl $(BUILD)/signoff/$(TOP)/ir $(BUILD)/signoff/$(PART)/ir "$(IR_INSTANCES)" \
 	  $(IR_SCALE) $(IR_LIMIT_PCT) $(IR_SUPPLY_V)
 
 case-ir_sum_drop:
-	@tclsh tests/cases/ir_sum_drop/plant.tcl $(BUILD)/signoff/idp_part/ir $(CASE_BUILD)/ir_sum_drop/partition
+	@tclsh tests/cases/ir_sum_drop/plant.tcl $(BUILD)/signoff/$(PART)/ir $(CASE_BUILD)/ir_sum_drop/partition
 	@tests/cases/expect_failure.sh tests/cases/ir_sum_drop $(CASE_BUILD)/ir_sum_drop/log \
-	  tclsh scripts/ir_sum.tcl $(BUILD)/signoff/idp_top/ir $(CASE_BUILD)/ir_sum_drop/partition "$(IR_INSTANCES)" \
+	  tclsh scripts/ir_sum.tcl $(BUILD)/signoff/$(TOP)/ir $(CASE_BUILD)/ir_sum_drop/partition "$(IR_INSTANCES)" \
 	  $(IR_SCALE) $(IR_LIMIT_PCT) $(IR_SUPPLY_V)
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition is rebuilt and signed off first, then the top on its views, then the own
 # scripts on the final layouts and sign-off results, and the cases that each must reject.
-OWN_CHECKS := routed-targets-idp_part routed-targets-idp_top vt-share scan-shift four-state bist-netlist flat-timing \
-  ir-sum virus-check power-virus notch-access spare-table bench-netlist-idp_top
+OWN_CHECKS := routed-targets-$(PART) routed-targets-$(TOP) vt-share scan-shift four-state bist-netlist flat-timing \
+  ir-sum virus-check power-virus notch-access spare-table bench-netlist-$(TOP)
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
   case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic \
   case-spare_table_missing_kind case-spare_table_taken_free metal-eco-cases case-count_clear_base_netlist
 
-signoff:
-	@scripts/run_steps.sh signoff-idp_part signoff-idp_top $(OWN_CHECKS) $(OWN_CASES)
+# A speed grade runs the own scripts on its layouts, with the drop-in check against the
+# 1.0 GHz top. The other cases plant their faults in the 1.0 GHz grade's layouts.
+include scripts/dropin.mk
+GRADE_CHECKS := dropin case-dropin_pin_moved
 
-.PHONY: ir-sum case-ir_sum_drop signoff
+ifeq ($(GRADE),)
+signoff:
+	@scripts/run_steps.sh signoff-$(PART) signoff-$(TOP) $(OWN_CHECKS) $(OWN_CASES)
+else
+signoff:
+	@scripts/run_steps.sh signoff-$(PART) signoff-$(TOP) $(OWN_CHECKS) $(GRADE_CHECKS)
+endif
+
+signoff-1g2:
+	@$(MAKE) --no-print-directory GRADE=1g2 signoff
+
+# Any target of a speed grade's levels, such as route-idp_part_1g2, runs under its grade.
+ifeq ($(GRADE),)
+%_1g2:
+	@$(MAKE) --no-print-directory GRADE=1g2 $@
+endif
+
+.PHONY: ir-sum case-ir_sum_drop signoff signoff-1g2
 
 # TOP LEVEL
 # The top's own rules come after the stage chain that they call.
@@ -357,19 +393,19 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step is one target, so that a failing step does not hide the others. The
 # function checks run at both levels, since the partition is tested where it stands.
-early-idp_part: $(BUILD)/idp_part/global_place.odb
-	signoff run signoff/idp_part.toml --early $(BUILD)/idp_part/global_place.def
+early-$(PART): $(BUILD)/$(PART)/global_place.odb
+	signoff run signoff/$(PART).toml --early $(BUILD)/$(PART)/global_place.def
 
-function-idp_part:
-	signoff run signoff/idp_part.toml --only lock,design,bench,coverage,mutants
+function-$(PART):
+	signoff run signoff/$(PART).toml --only lock,design,bench,coverage,mutants
 
-function-idp_top:
-	signoff run signoff/idp_top.toml --only lock,design,bench,coverage,mutants
+function-$(TOP):
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS := function-idp_top function-idp_part ci-idp_part equiv-idp_part early-idp_part \
-  targets-idp_part cases early-idp_top targets-idp_top top-cases case-handoff_empty_view
+CI_STEPS := function-$(TOP) function-$(PART) ci-$(PART) equiv-$(PART) early-$(PART) \
+  targets-$(PART) cases early-$(TOP) targets-$(TOP) top-cases case-handoff_empty_view
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
-.PHONY: early-idp_part function-idp_part function-idp_top ci
+.PHONY: early-$(PART) function-$(PART) function-$(TOP) ci

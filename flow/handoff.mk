@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # make handoff gathers the views that the chip takes of each level into build/handoff/,
 # with MANIFEST.rst and FIGURES.rst beside them. A view that is missing or empty fails it.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := idp_part idp_top
+HANDOFF := $(BUILD)/handoff$(if $(GRADE),_$(GRADE))
+HANDOFF_LEVELS := $(PART) $(TOP)
 
 # EXTRACTION CORNERS
 # One SPEF for each model of the kit's extraction rules, extracted as sign-off does it.
@@ -14,8 +14,8 @@ EXTRACTION_MODELS := $(shell sed -n 's/^DensityModel \([0-9][0-9]*\)$$/\1/p' $(E
 # The workload's virus window is recorded once, on the top with its partitions, so the
 # partition's activity is the same file, under u_part0 to u_part3.
 VIRUS_ACTIVITY_TARGET := activity
-VIRUS_ACTIVITY_idp_part := $(ACTIVITY_SAIF)
-VIRUS_ACTIVITY_idp_top := $(ACTIVITY_SAIF)
+VIRUS_ACTIVITY_$(PART) := $(ACTIVITY_SAIF)
+VIRUS_ACTIVITY_$(TOP) := $(ACTIVITY_SAIF)
 
 # CORNERS
 # Sign-off names the corners SS, TT and FF.
@@ -91,8 +91,8 @@ handoff_views = \
   $(foreach net,vdd vss,$(1)|ir_$(net)|ir-maps-$(1)|$(BUILD)/$(1)/views/$(1)_$(net).png|$(1)_ir_$(net).png) \
   $(1)|activity|$(or $(VIRUS_ACTIVITY_TARGET),none)|$(VIRUS_ACTIVITY_$(1))|$(1)_virus.saif
 
-IR_MAP_PITCH_idp_part := 0.5
-IR_MAP_PITCH_idp_top := 1.0
+IR_MAP_PITCH_$(PART) := 0.5
+IR_MAP_PITCH_$(TOP) := 1.0
 
 handoff_goals = gds-$(1) abstract-$(1) $(call final_stage,$(1))-$(1) place-$(1) extract-$(1) ir-maps-$(1) \
   handoff-sdc-$(1) handoff-models-$(1) check-handoff-sdc-$(1) check-handoff-models-$(1)
@@ -221,7 +221,7 @@ handoff:
 	$(MAKE) --no-print-directory -k $(foreach level,$(HANDOFF_LEVELS),$(call handoff_goals,$(level))) \
 	  notch-access $(VIRUS_ACTIVITY_TARGET) || status=1; \
 	python3 scripts/handoff.py --out $(HANDOFF) --build $(BUILD) --commit "$$(git describe --always --dirty)" \
-	  --layout idp_top=$(TOP_FINAL).def --layout idp_part=$(PART_FINAL).def \
+	  --layout $(TOP)=$(TOP_FINAL).def --layout $(PART)=$(PART_FINAL).def \
 	  $(foreach view,$(HANDOFF_VIEWS),'$(view)') || status=1; \
 	exit $$status
 
@@ -233,11 +233,11 @@ handoff:
 NOTCH_SITE := asap7sc7p5t
 NOTCH_LAYERS := M2-M7
 
-notch-access: $(BUILD)/idp_top/abstract/idp_top.lef scripts/check_notch_access.tcl
-	@echo "idp_top: chip wires to the pins on the notch"
-	@$(call logged,idp_top,notch_access,BLOCK_LEF=$< DESIGN_TOP=idp_top CHECK_DIR=$(BUILD)/idp_top/notch_access \
+notch-access: $(BUILD)/$(TOP)/abstract/$(TOP).lef scripts/check_notch_access.tcl
+	@echo "$(TOP): chip wires to the pins on the notch"
+	@$(call logged,$(TOP),notch_access,BLOCK_LEF=$< DESIGN_TOP=idp_top CHECK_DIR=$(BUILD)/$(TOP)/notch_access \
 	  SITE=$(NOTCH_SITE) SIGNAL_LAYERS=$(NOTCH_LAYERS) $(RUN_ROUTER) scripts/check_notch_access.tcl)
-	@grep -h '^NOTCH:' $(BUILD)/idp_top/logs/notch_access.log
+	@grep -h '^NOTCH:' $(BUILD)/$(TOP)/logs/notch_access.log
 
 case-notch_access_covered: $(BUILD)/idp_top/abstract/idp_top.lef
 	@tclsh tests/cases/notch_access_covered/plant.tcl $< $(CASE_BUILD)/notch_access_covered/idp_top.lef

@@ -2,8 +2,9 @@
 # The workload run of the final netlists prints its virus window, and a second run of
 # the same workload records every net over that window. Both runs start from the same
 # seed, so they are cycle for cycle the same up to the window's end.
-ACTIVITY_DIR = $(BUILD)/activity
-ACTIVITY_TEST := +test=workload
+ACTIVITY_DIR = $(BUILD)/activity$(if $(GRADE),_$(GRADE))
+# A speed grade's workload runs at its own clock period.
+ACTIVITY_TEST := +test=workload$(if $(GRADE), +period_ns=$(CORE_PERIOD_NS))
 ACTIVITY_TOPS := idp_tb idp_virus_probe
 ACTIVITY_SCOPE := idp_tb/dut
 ACTIVITY_WALL := 600
@@ -24,10 +25,10 @@ activity_run = { timeout $(ACTIVITY_WALL) $(call simulate,$(1)/files.f,$(ACTIVIT
   { tail -n 20 $(3); echo "the workload run failed, log in $(3)"; exit 1; }
 
 activity:
-	@echo "idp_top: activity of the workload's virus window on the final netlists"
-	@$(call require,$(call level_inputs,idp_top) $(CELL_MODELS) $(MACRO_MODELS))
+	@echo "$(TOP): activity of the workload's virus window on the final netlists"
+	@$(call require,$(call level_inputs,$(TOP)) $(CELL_MODELS) $(MACRO_MODELS))
 	@mkdir -p $(ACTIVITY_DIR) && rm -f $(addprefix $(ACTIVITY_DIR)/,$(ACTIVITY_OUTPUTS))
-	@$(call level_netlists,$(ACTIVITY_DIR),idp_top)
+	@$(call level_netlists,$(ACTIVITY_DIR),$(TOP))
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(ACTIVITY_DIR)/idp_part.v $(ACTIVITY_DIR)/idp_top.v \
 	  $(ACTIVITY_BENCH) > $(ACTIVITY_DIR)/files.f
 	@$(call activity_run,$(ACTIVITY_DIR),+virus_trace=$(ACTIVITY_DIR)/trace.txt,$(ACTIVITY_DIR)/workload.log)
@@ -73,18 +74,18 @@ POWER_WALL := 900
 POWER_UNANNOTATED_LIMIT := 0
 POWER_SIGNOFF = $(BUILD)/signoff
 MACRO_ACCESS_MW := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1=\2/p' \
-  signoff/idp_top.limits.toml signoff/idp_part.limits.toml)
+  signoff/$(TOP).limits.toml signoff/$(PART).limits.toml)
 
 power_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF)
 
 power-virus: activity
-	@echo "idp_top: power of the virus window"
+	@echo "$(TOP): power of the virus window"
 	@$(call require,$(power_inputs))
 	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/power.tsv
-	@timeout $(POWER_WALL) env DESIGN_TOP=$(idp_top_TOP) LIBERTY="$(LIB_TYPICAL)" MACRO_LEF="$(flat_macro_lef)" \
+	@timeout $(POWER_WALL) env DESIGN_TOP=$($(TOP)_TOP) LIBERTY="$(LIB_TYPICAL)" MACRO_LEF="$(flat_macro_lef)" \
 	  MACRO_LIB="$(flat_macro_lib)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) PARTITIONS="$(FLAT_PARTITIONS)" \
-	  SDC_FILE=$(idp_top_SDC) SAIF_FILE=$(ACTIVITY_SAIF) SAIF_X_FILE=$(ACTIVITY_X_SAIF) SAIF_SCOPE=$(ACTIVITY_SCOPE) \
+	  SDC_FILE=$($(TOP)_SDC) SAIF_FILE=$(ACTIVITY_SAIF) SAIF_X_FILE=$(ACTIVITY_X_SAIF) SAIF_SCOPE=$(ACTIVITY_SCOPE) \
 	  MACRO_ACCESS_MW="$(MACRO_ACCESS_MW)" UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) \
 	  POWER_TABLE=$(POWER_DIR)/power.tsv BUILD_DIR=$(POWER_DIR) STAGE=power \
 	  $(RUN_ROUTER) scripts/power_virus.tcl > $(POWER_DIR)/power.log 2>&1 && grep -q '^POWER: done' $(POWER_DIR)/power.log || \
@@ -93,8 +94,8 @@ power-virus: activity
 	@grep -h '^POWER: .* activity from' $(POWER_DIR)/power.log
 	@python3 scripts/power_table.py $(POWER_DIR)/power.tsv --scale $(IR_SCALE) \
 	  --window $(call activity_window,$(ACTIVITY_DIR)) --top-layout $(TOP_FINAL).def \
-	  --part-layout $(PART_FINAL).def --signoff-top $(POWER_SIGNOFF)/idp_top/report.json \
-	  --signoff-part $(POWER_SIGNOFF)/idp_part/report.json
+	  --part-layout $(PART_FINAL).def --signoff-top $(POWER_SIGNOFF)/$(TOP)/report.json \
+	  --signoff-part $(POWER_SIGNOFF)/$(PART)/report.json
 
 # CHECK CASES
 # Each case plants one fault in a copy of the activity run's own records.

@@ -17,7 +17,7 @@ set targets {
 }
 
 set block [ord::get_db_block]
-set target [dict get $targets $::env(BLOCK)]
+set target [dict get $targets $::env(DESIGN_TOP)]
 set faults {}
 
 proc fault {text} {

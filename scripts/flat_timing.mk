@@ -2,11 +2,11 @@
 # Each mode is timed at each corner in a session of its own, so that no corner takes
 # another's parasitics or clock latency. The final files are read as they stand, and a
 # missing one stops the check rather than starting a layout step.
-FLAT_DIR := $(BUILD)/checks/flat_timing
+FLAT_DIR := $(SIM_CHECKS)/flat_timing
 FLAT_TOP_NETLIST := $(TOP_FINAL).v
-FLAT_TOP_SPEF := $(BUILD)/idp_top/idp_top.spef
+FLAT_TOP_SPEF := $(BUILD)/$(TOP)/$(TOP).spef
 FLAT_PART_NETLIST := $(PART_FINAL).v
-FLAT_PART_SPEF := $(BUILD)/idp_part/idp_part.spef
+FLAT_PART_SPEF := $(BUILD)/$(PART)/$(PART).spef
 FLAT_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 FLAT_MODES := func shift
 FLAT_WALL := 600
@@ -17,8 +17,8 @@ FLAT_PARTITION_SPREAD_LIMIT := 80
 FLAT_UNANNOTATED_LIMIT := 0
 
 # The partition's netlist replaces its abstract and timing model.
-flat_macro_lef = $(filter-out $(idp_top_PART_VIEWS),$(idp_top_MACRO_LEF)) $(idp_part_MACRO_LEF)
-flat_macro_lib = $(filter-out $(idp_top_PART_VIEWS),$(idp_top_MACRO_LIB)) $(idp_part_MACRO_LIB)
+flat_macro_lef = $(filter-out $($(TOP)_PART_VIEWS),$($(TOP)_MACRO_LEF)) $($(PART)_MACRO_LEF)
+flat_macro_lib = $(filter-out $($(TOP)_PART_VIEWS),$($(TOP)_MACRO_LIB)) $($(PART)_MACRO_LIB)
 flat_liberty = $(if $(filter slow,$(1)),$(LIB_SLOW),$(LIB_FAST))
 
 # The clock spread is taken in func alone. In shift the APB registers join clk through
@@ -29,10 +29,10 @@ flat_spread = $(if $(filter func,$(1)),SPREAD_CLOCK=clk SPREAD_LIMIT=$(FLAT_SPRE
 flat_log = $(FLAT_DIR)/$(1)_$(2).log
 
 # $(call flat_session,mode,corner)
-flat_session = timeout $(FLAT_WALL) env MODE=$(1) CORNER=$(2) DESIGN_TOP=$(idp_top_TOP) \
+flat_session = timeout $(FLAT_WALL) env MODE=$(1) CORNER=$(2) DESIGN_TOP=$($(TOP)_TOP) \
   LIBERTY="$(call flat_liberty,$(2))" MACRO_LEF="$(flat_macro_lef)" MACRO_LIB="$(flat_macro_lib)" \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) \
-  PART_SPEF=$(FLAT_PART_SPEF) PARTITIONS="$(FLAT_PARTITIONS)" SDC_FILE=$(filter %/$(1).sdc,$(idp_top_MODE_SDC)) \
+  PART_SPEF=$(FLAT_PART_SPEF) PARTITIONS="$(FLAT_PARTITIONS)" SDC_FILE=$(filter %/$(1).sdc,$($(TOP)_MODE_SDC)) \
   UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $(call flat_spread,$(1)) BUILD_DIR=$(FLAT_DIR) STAGE=$(1)_$(2) \
   $(RUN_ROUTER) scripts/flat_timing.tcl > $(call flat_log,$(1),$(2)) 2>&1
 

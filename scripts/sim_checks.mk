@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-SIM_CHECKS = $(BUILD)/checks
+SIM_CHECKS = $(BUILD)/checks$(if $(GRADE),_$(GRADE))
 SIM_WALL := 300
 CHAIN_REPORT := reports/detail_place.chains
 SCAN_PARTITIONS := u_part0 u_part1 u_part2 u_part3
@@ -16,17 +16,17 @@ RTL_CELL_MODELS = $(sort $(wildcard tb/cells/*.v))
 require = for file in $(1); do [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done
 
 # Fill and tap cells have no function and make up most instances, so they are left out.
-# The kit models the R cells only, and every L cell behaves as its R twin.
+# The kit models the R cells only, and every L and SL cell behaves as its R twin.
 # $(call sim_netlist,final netlist,copy)
 sim_netlist = mkdir -p $(dir $(2)) && \
   sed -e '/^ \(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9]*_ASAP7_75t_[RL] [^ ]* ();$$/d' \
-    -e 's/^\( [A-Za-z0-9]*_ASAP7_75t_\)L /\1R /' $(1) > $(2)
+    -e 's/^\( [A-Za-z0-9]*_ASAP7_75t_\)S\?L /\1R /' $(1) > $(2)
 
 # $(call level_netlists,folder,level) copies the level's netlist and, under the top, the
 # partition's.
 level_netlists = $(call sim_netlist,$(PART_FINAL).v,$(1)/idp_part.v) \
-  $(if $(filter idp_top,$(2)),&& $(call sim_netlist,$(TOP_FINAL).v,$(1)/idp_top.v))
-level_inputs = $(PART_FINAL).v $(if $(filter idp_top,$(2)),$(TOP_FINAL).v)
+  $(if $(filter $(TOP),$(2)),&& $(call sim_netlist,$(TOP_FINAL).v,$(1)/idp_top.v))
+level_inputs = $(PART_FINAL).v $(if $(filter $(TOP),$(2)),$(TOP_FINAL).v)
 
 # SCAN SHIFT
 # Every chain of the final netlist shifts a pattern of its own at 10 ns in shift mode.
@@ -34,21 +34,21 @@ level_inputs = $(PART_FINAL).v $(if $(filter idp_top,$(2)),$(TOP_FINAL).v)
 # u_part3 in that order.
 SCAN_SHIFT = $(SIM_CHECKS)/scan_shift
 
-scan_shift_inputs = $(call level_inputs,$(1)) $(BUILD)/idp_part/$(CHAIN_REPORT) \
-  $(if $(filter idp_top,$(1)),$(BUILD)/idp_top/$(CHAIN_REPORT)) $(CELL_MODELS) $(MACRO_MODELS)
+scan_shift_inputs = $(call level_inputs,$(1)) $(BUILD)/$(PART)/$(CHAIN_REPORT) \
+  $(if $(filter $(TOP),$(1)),$(BUILD)/$(TOP)/$(CHAIN_REPORT)) $(CELL_MODELS) $(MACRO_MODELS)
 
 # $(call scan_shift_expect,folder,level)
-scan_shift_expect = tclsh scripts/scan_shift.tcl expect $(1) $(1)/$(2).v $(BUILD)/$(2)/$(CHAIN_REPORT) \
-  $(if $(filter idp_top,$(2)),$(1)/idp_part.v $(BUILD)/idp_part/$(CHAIN_REPORT) "$(SCAN_PARTITIONS)")
+scan_shift_expect = tclsh scripts/scan_shift.tcl expect $(1) $(1)/$($(2)_TOP).v $(BUILD)/$(2)/$(CHAIN_REPORT) \
+  $(if $(filter $(TOP),$(2)),$(1)/idp_part.v $(BUILD)/$(PART)/$(CHAIN_REPORT) "$(SCAN_PARTITIONS)")
 
 # $(call scan_shift_run,folder,level)
 scan_shift_run = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1)/idp_part.v \
-    $(if $(filter idp_top,$(2)),$(1)/idp_top.v) scripts/scan_shift.sv > $(1)/files.f && \
-  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,scan_shift_$(2),+patterns=$(1)/patterns.txt \
+    $(if $(filter $(TOP),$(2)),$(1)/idp_top.v) scripts/scan_shift.sv > $(1)/files.f && \
+  { timeout $(SIM_WALL) $(call simulate,$(1)/files.f,scan_shift_$($(2)_TOP),+patterns=$(1)/patterns.txt \
     +observed=$(1)/observed.txt) > $(1)/sim.log 2>&1 || \
   { tail -n 20 $(1)/sim.log; echo "$(2): the scan shift simulation failed, log in $(1)/sim.log"; exit 1; }; }
 
-SCAN_SHIFT_LEVELS := idp_part idp_top
+SCAN_SHIFT_LEVELS := $(PART) $(TOP)
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
 
@@ -66,13 +66,13 @@ $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
 # scan_out must follow them while test_mode is 1 and be 0 while it is 0. The RTL runs
 # in the same harness, where every chain is still tied low.
 FOUR_STATE = $(SIM_CHECKS)/four_state
-FOUR_STATE_RTL = $(idp_top_RTL) $(filter-out $(idp_top_RTL),$(idp_part_RTL)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
-four_state_inputs = $(call level_inputs,idp_top) $(BUILD)/idp_part/$(CHAIN_REPORT) $(BUILD)/idp_top/$(CHAIN_REPORT) \
+FOUR_STATE_RTL = $($(TOP)_RTL) $(filter-out $($(TOP)_RTL),$($(PART)_RTL)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+four_state_inputs = $(call level_inputs,$(TOP)) $(BUILD)/$(PART)/$(CHAIN_REPORT) $(BUILD)/$(TOP)/$(CHAIN_REPORT) \
   $(CELL_MODELS) $(MACRO_MODELS)
 
 # $(call four_state_netlists,folder) copies both levels' netlists and lists the chains of
 # the top with their lengths and inversions, as the scan shift does.
-four_state_netlists = $(call level_netlists,$(1),idp_top) && $(call scan_shift_expect,$(1),idp_top) > /dev/null
+four_state_netlists = $(call level_netlists,$(1),$(TOP)) && $(call scan_shift_expect,$(1),$(TOP)) > /dev/null
 
 # $(call four_state_run,folder,label,file list,chain file)
 # A run that stops before its verdict shows the end of its log.
@@ -83,7 +83,7 @@ four_state_run = printf '%s\n' $(3) scripts/four_state.sv > $(1)/files.f && \
     grep -q '^FOUR STATE: $(2) FAIL' $(1)/sim.log || tail -n 20 $(1)/sim.log; \
     echo "$(2): the four-state run failed (exit $$status), log in $(1)/sim.log"; exit 1; }
 
-four-state: four-state-rtl four-state-idp_top
+four-state: four-state-rtl four-state-$(TOP)
 
 four-state-rtl:
 	@echo "idp_top RTL: four-state reset and test mode"
@@ -91,12 +91,12 @@ four-state-rtl:
 	@mkdir -p $(FOUR_STATE)/rtl
 	@$(call four_state_run,$(FOUR_STATE)/rtl,rtl,$(FOUR_STATE_RTL),none)
 
-four-state-idp_top:
-	@echo "idp_top: four-state reset and test mode of the final netlists"
+four-state-$(TOP):
+	@echo "$(TOP): four-state reset and test mode of the final netlists"
 	@$(call require,$(four_state_inputs))
-	@$(call four_state_netlists,$(FOUR_STATE)/idp_top)
-	@$(call four_state_run,$(FOUR_STATE)/idp_top,idp_top,$(CELL_MODELS) $(MACRO_MODELS) \
-	  $(FOUR_STATE)/idp_top/idp_part.v $(FOUR_STATE)/idp_top/idp_top.v,$(FOUR_STATE)/idp_top/expected.txt)
+	@$(call four_state_netlists,$(FOUR_STATE)/$(TOP))
+	@$(call four_state_run,$(FOUR_STATE)/$(TOP),$(TOP),$(CELL_MODELS) $(MACRO_MODELS) \
+	  $(FOUR_STATE)/$(TOP)/idp_part.v $(FOUR_STATE)/$(TOP)/idp_top.v,$(FOUR_STATE)/$(TOP)/expected.txt)
 
 # TESTBENCH ON RTL
 # Every run that design.json lists for the bench, in the simulator. Sign-off runs the
@@ -120,7 +120,7 @@ bench-sim:
 # the partition's netlist stands in all four instances of the top's RTL, and under
 # idp_top both levels' netlists run.
 BIST_NETLIST = $(SIM_CHECKS)/bist_netlist
-BIST_NETLIST_LEVELS := idp_part idp_top
+BIST_NETLIST_LEVELS := $(PART) $(TOP)
 BIST_WALL := 900
 BIST_BENCH := model/idp_model_pkg.sv tb/idp_tb.sv
 BIST_FAULT_RUN = $(shell python3 -c 'import json; print(" ".join(run for run in \
@@ -130,7 +130,7 @@ BIST_FAULT_LINE := ^BIST FAULT: [0-9]+ runs, 38 of 38 fail bits raised, 38 told 
 
 # $(call bist_netlist_files,folder,level)
 bist_netlist_files = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) \
-  $(if $(filter idp_top,$(2)),$(1)/idp_part.v $(1)/idp_top.v,$(idp_top_RTL) $(1)/idp_part.v) \
+  $(if $(filter $(TOP),$(2)),$(1)/idp_part.v $(1)/idp_top.v,$($(TOP)_RTL) $(1)/idp_part.v) \
   $(BIST_BENCH) > $(1)/files.f
 
 # $(call bist_netlist_run,folder,level,run,plusargs,expected line,count)
@@ -152,13 +152,13 @@ $(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS)): bist-netlist-%:
 # Each case plants one fault in a copy of a final netlist. Its plant.tcl takes the
 # copy of the named level's own netlist and rewrites it in place.
 SCAN_SHIFT_CASES := scan_shift_skipped_flop scan_shift_crossed_chains
-scan_shift_skipped_flop_LEVEL := idp_part
-scan_shift_crossed_chains_LEVEL := idp_top
+scan_shift_skipped_flop_LEVEL := $(PART)
+scan_shift_crossed_chains_LEVEL := $(TOP)
 
 $(addprefix case-,$(SCAN_SHIFT_CASES)): case-%:
 	@$(call require,$(call scan_shift_inputs,$($*_LEVEL)))
 	@$(call level_netlists,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL))
-	@tclsh tests/cases/$*/plant.tcl $(SCAN_SHIFT)/cases/$*/$($*_LEVEL).v
+	@tclsh tests/cases/$*/plant.tcl $(SCAN_SHIFT)/cases/$*/$($($*_LEVEL)_TOP).v
 	@$(call scan_shift_expect,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL)) > /dev/null
 	@$(call scan_shift_run,$(SCAN_SHIFT)/cases/$*,$($*_LEVEL))
 	@tests/cases/expect_failure.sh tests/cases/$* $(SCAN_SHIFT)/cases/$*/log \
@@ -179,18 +179,18 @@ $(addprefix case-,$(FOUR_STATE_CASES)): case-%:
 BIST_NETLIST_CASES := bist_netlist_stuck_read
 
 $(addprefix case-,$(BIST_NETLIST_CASES)): case-%:
-	@$(call require,$(call level_inputs,idp_part) $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
-	@$(call level_netlists,$(BIST_NETLIST)/cases/$*,idp_part)
+	@$(call require,$(call level_inputs,$(PART)) $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
+	@$(call level_netlists,$(BIST_NETLIST)/cases/$*,$(PART))
 	@tclsh tests/cases/$*/plant.tcl $(BIST_NETLIST)/cases/$*/idp_part.v
-	@$(call bist_netlist_files,$(BIST_NETLIST)/cases/$*,idp_part)
+	@$(call bist_netlist_files,$(BIST_NETLIST)/cases/$*,$(PART))
 	@tests/cases/expect_failure.sh tests/cases/$* $(BIST_NETLIST)/cases/$*/log \
-	  $(call bist_netlist_run,$(BIST_NETLIST)/cases/$*,idp_part,bist,+test=bist,$(BIST_PASS_LINE),2)
+	  $(call bist_netlist_run,$(BIST_NETLIST)/cases/$*,$(PART),bist,+test=bist,$(BIST_PASS_LINE),2)
 
 SIM_CASES := $(SCAN_SHIFT_CASES) $(FOUR_STATE_CASES) $(BIST_NETLIST_CASES)
 
 sim-cases: $(addprefix case-,$(SIM_CASES))
 
-.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) four-state four-state-rtl four-state-idp_top \
+.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) four-state four-state-rtl four-state-$(TOP) \
   bench-sim bist-netlist $(addprefix bist-netlist-,$(BIST_NETLIST_LEVELS)) sim-cases $(addprefix case-,$(SIM_CASES))
 
 # BENCH ON THE NETLISTS
@@ -203,20 +203,20 @@ BENCH_NETLIST_RUN := +test=dedup
 BENCH_PASS_LINE := ^BENCH PASS$$
 BENCH_NETLIST_CASES := count_clear_base_netlist
 
-bench-netlist-idp_top: BENCH_NETLIST_TOP = $(TOP_FINAL)
-bench-netlist-idp_top: BENCH_NETLIST_DIR = $(BENCH_NETLIST)/idp_top
+bench-netlist-$(TOP): BENCH_NETLIST_TOP = $(TOP_FINAL)
+bench-netlist-$(TOP): BENCH_NETLIST_DIR = $(BENCH_NETLIST)/$(TOP)
 
 case-count_clear_base_netlist: BENCH_NETLIST_TOP = $(TOP_BASE)
 case-count_clear_base_netlist: BENCH_NETLIST_DIR = $(BENCH_NETLIST)/cases/count_clear_base_netlist
 case-count_clear_base_netlist: BENCH_NETLIST_EXPECT = tests/cases/expect_failure.sh \
   tests/cases/count_clear_base_netlist $(BENCH_NETLIST)/cases/count_clear_base_netlist/log
 
-bench-netlist-idp_top $(addprefix case-,$(BENCH_NETLIST_CASES)):
-	@echo "idp_top: the bench's dedup run on $(BENCH_NETLIST_TOP).v and $(PART_FINAL).v"
+bench-netlist-$(TOP) $(addprefix case-,$(BENCH_NETLIST_CASES)):
+	@echo "$(TOP): the bench's dedup run on $(BENCH_NETLIST_TOP).v and $(PART_FINAL).v"
 	@$(call require,$(PART_FINAL).v $(BENCH_NETLIST_TOP).v $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
 	@$(call sim_netlist,$(PART_FINAL).v,$(BENCH_NETLIST_DIR)/idp_part.v)
 	@$(call sim_netlist,$(BENCH_NETLIST_TOP).v,$(BENCH_NETLIST_DIR)/idp_top.v)
-	@$(call bist_netlist_files,$(BENCH_NETLIST_DIR),idp_top)
-	@$(BENCH_NETLIST_EXPECT) $(call bist_netlist_run,$(BENCH_NETLIST_DIR),idp_top,dedup,$(BENCH_NETLIST_RUN),$(BENCH_PASS_LINE),1)
+	@$(call bist_netlist_files,$(BENCH_NETLIST_DIR),$(TOP))
+	@$(BENCH_NETLIST_EXPECT) $(call bist_netlist_run,$(BENCH_NETLIST_DIR),$(TOP),dedup,$(BENCH_NETLIST_RUN),$(BENCH_PASS_LINE),1)
 
-.PHONY: bench-netlist-idp_top $(addprefix case-,$(BENCH_NETLIST_CASES))
+.PHONY: bench-netlist-$(TOP) $(addprefix case-,$(BENCH_NETLIST_CASES))

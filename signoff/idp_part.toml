@@ -4,6 +4,7 @@ design = "designs/idp_part.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/idp_part/func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

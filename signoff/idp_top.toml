@@ -4,6 +4,7 @@ design = "design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/idp_top/func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

@@ -1,20 +1,21 @@
-idp_part_TOP := idp_part
-idp_part_RTL := $(call rtl_list,rtl/part.f,rtl/part)
-idp_part_SDC := constraints/idp_part/func.sdc
-idp_part_MODE_SDC := constraints/idp_part/func.sdc constraints/idp_part/shift.sdc
-idp_part_CLOCKS := clk
-idp_part_SCAN_ENABLE := scan_en
-idp_part_SCAN_OUTPUTS := scan_out
-idp_part_MACROS := fakeram_256x64 fakeregfile_128x64
-idp_part_MACRO_LEF := $(foreach macro,$(idp_part_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-idp_part_MACRO_LIB := $(foreach macro,$(idp_part_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-idp_part_STAGES := floorplan grid scan global_place detail_place
-idp_part_ROUTE_STAGES := clock_tree repair route eco finish
-idp_part_TREE_STAGES := repair route eco finish
-idp_part_CI_STAGE := global_place
+$(PART)_TOP := idp_part
+$(PART)_FLOW := flow/idp_part
+$(PART)_RTL := $(call rtl_list,rtl/part.f,rtl/part)
+$(PART)_SDC := constraints/idp_part/func.sdc
+$(PART)_MODE_SDC := constraints/idp_part/func.sdc constraints/idp_part/shift.sdc
+$(PART)_CLOCKS := clk
+$(PART)_SCAN_ENABLE := scan_en
+$(PART)_SCAN_OUTPUTS := scan_out
+$(PART)_MACROS := fakeram_256x64 fakeregfile_128x64
+$(PART)_MACRO_LEF := $(foreach macro,$($(PART)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+$(PART)_MACRO_LIB := $(foreach macro,$($(PART)_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+$(PART)_STAGES := floorplan grid scan global_place detail_place
+$(PART)_ROUTE_STAGES := clock_tree repair route eco finish
+$(PART)_TREE_STAGES := repair route eco finish
+$(PART)_CI_STAGE := global_place
 
 # The kit ships no layout of either macro.
-idp_part_GDS_ALLOW_EMPTY := fake.*
+$(PART)_GDS_ALLOW_EMPTY := fake.*
 
 # The router may take eight threads, also in the ECO's route.
-$(BUILD)/idp_part/route.odb $(BUILD)/idp_part/eco.odb: private THREADS := 8
+$(BUILD)/$(PART)/route.odb $(BUILD)/$(PART)/eco.odb: private THREADS := 8

@@ -10,10 +10,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
+# Files take the level's name, which a speed grade's level adds to the module's.
 set top $::env(DESIGN_TOP)
+set level $::env(BLOCK)
 set corner $::env(CORNER)
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name ${top}_$corner -cell_name $top [file join $::env(ABSTRACT_DIR) ${top}_$corner.lib]
+write_timing_model -library_name ${top}_$corner -cell_name $top [file join $::env(ABSTRACT_DIR) ${level}_$corner.lib]
 # The slow corner's session also writes the abstract.
 if {$corner ne "ss"} {
   exit
@@ -47,7 +49,7 @@ if {[env_list ABSTRACT_SUPPLY_LAYER] ne ""} {
   }
 }
 
-set lef [file join $::env(ABSTRACT_DIR) $top.lef]
+set lef [file join $::env(ABSTRACT_DIR) $level.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
 # NOTCHES

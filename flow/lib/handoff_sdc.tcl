@@ -24,6 +24,16 @@ set channel [open $::env(SDC_FILE)]
 set text [read $channel]
 close $channel
 
+# SETTINGS FROM THE ENVIRONMENT
+# The core period comes from the environment, which the chip does not share, so each
+# reference to it is written as its value.
+foreach {reference name} [regexp -all -inline {\$::env\((\w+)\)} $text] {
+  if {![info exists ::env($name)]} {
+    error "HANDOFF_SDC: $::env(SDC_FILE) reads $name from the environment, which is not set"
+  }
+  set text [string map [list $reference $::env($name)] $text]
+}
+
 # REFERENCE ARRIVALS
 # Sign-off times each corner in a session of its own, where the budget script makes the
 # register whose clock arrives nearest that corner's mean the reference pin of every
@@ -150,8 +160,15 @@ foreach corner $corners {
       lappend lines $line
       continue
     }
-    if {![regexp {^(?:-(max|min)\s+)?([-\d.]+)\s+(\S.*)$} $rest -> side value ports]} {
+    if {![regexp {^(?:-(max|min)\s+)?([-\d.]+|\$\w+)\s+(\S.*)$} $rest -> side value ports]} {
       error "HANDOFF_SDC: unread budget '$line'"
+    }
+    # A budget held in a variable of the constraints takes the value that they set.
+    if {[regexp {^\$(\w+)$} $value -> name]} {
+      if {![info exists ::$name] || ![string is double -strict [set ::$name]]} {
+        error "HANDOFF_SDC: budget '$line' names $name, which the constraints do not set to a number"
+      }
+      set value [set ::$name]
     }
     lassign [dict get $budgets $variable] clock references
     if {![dict size $references]} {
@@ -164,7 +181,7 @@ foreach corner $corners {
   }
   set written [join $lines \n]
 
-  foreach word {at_mean_arrival mean_clock_arrival clock_tree_built /opt/} {
+  foreach word {at_mean_arrival mean_clock_arrival clock_tree_built /opt/ ::env} {
     if {[string first $word $written] >= 0} {
       error "HANDOFF_SDC: $word is left in the hand-off constraints"
     }

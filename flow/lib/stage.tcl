@@ -18,7 +18,11 @@ read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
-source [file join flow $::env(BLOCK) setup.tcl]
+source [file join $::env(FLOW_DIR) setup.tcl]
+# A speed grade changes some settings of the block's own.
+if {[env_list GRADE] ne ""} {
+  source [file join $::env(FLOW_DIR) setup_$::env(GRADE).tcl]
+}
 source $::env(STAGE_SCRIPT)
 
 # Checks and planted faults run here too, and keep no database.

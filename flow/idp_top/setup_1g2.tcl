@@ -1,0 +1,5 @@
+# CLOCK TREE
+# LVT buffers cut the insertion delay, and with it the part of each path's clock that
+# the 5% derates charge.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
