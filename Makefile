@@ -288,6 +288,17 @@ case-vt_share_slvt: $(BUILD)/$(PART)/finish.odb
 	  env $(call case_env,vt_share_slvt) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) STAGE_INPUT=$< \
 	  $(RUN_ROUTER) flow/lib/stage.tcl
 
+# Clock arrival at each of the partition's macros against that at the register that ends
+# its worst read path.
+macro-clocks-$(PART): $(BUILD)/$(PART)/$(PART).spef scripts/macro_clocks.tcl
+	@$(call logged,$(PART),macro_clocks,$(call block_env,$(PART)) LIBERTY="$(LIB_SLOW)" LIBERTY_FAST="$(LIB_FAST)" \
+	  DONT_USE="$(DONT_USE)" CLOCK_TREE_BUILT=1 STAGE=macro_clocks STAGE_INPUT=$(PART_FINAL).odb \
+	  STAGE_SCRIPT=scripts/macro_clocks.tcl SPEF_FILE=$< SAVE_STAGE=0 MACRO_MASTERS="$($(PART)_MACROS)" \
+	  $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^MACROS:' $(BUILD)/$(PART)/logs/macro_clocks.log
+
+.PHONY: macro-clocks-$(PART)
+
 # Floorplan targets of the routed partition, as the top's are checked on its routed layout.
 routed-targets-$(PART): $(BUILD)/$(PART)/finish.odb
 	@echo "$(PART): floorplan and scan targets of the routed partition"
@@ -403,7 +414,7 @@ function-$(TOP):
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 CI_STEPS := function-$(TOP) function-$(PART) ci-$(PART) equiv-$(PART) early-$(PART) \
-  targets-$(PART) cases early-$(TOP) targets-$(TOP) top-cases case-handoff_empty_view
+  targets-$(PART) cases early-$(TOP) targets-$(TOP) top-cases case-handoff_empty_view early-idp_part_1g2
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)

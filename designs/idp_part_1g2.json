@@ -53,18 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +period_ns=0.833",
-      "+test=one_owner +period_ns=0.833",
-      "+test=dedup +period_ns=0.833",
-      "+test=backpressure +period_ns=0.833",
-      "+test=reconfig +period_ns=0.833",
-      "+test=core_reset +period_ns=0.833",
-      "+test=apb_reset +period_ns=0.833",
-      "+test=bist +period_ns=0.833",
-      "+test=bist_fault +macro_fault=staging1,bank2,part1.engine3.table,part2.engine0.send,all,part1.+part3.+staging1+bank1+bank3,part2.+part3.+bank2+bank3,engine1+engine3,engine2+engine3,send,bank,part +period_ns=0.833",
-      "+test=latency +period_ns=0.833",
-      "+test=handover +period_ns=0.833",
-      "+test=random +seed=1 +rounds=2 +period_ns=0.833"
+      "+test=workload",
+      "+test=one_owner",
+      "+test=dedup",
+      "+test=backpressure",
+      "+test=reconfig",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=bist",
+      "+test=bist_fault +macro_fault=staging1,bank2,part1.engine3.table,part2.engine0.send,all,part1.+part3.+staging1+bank1+bank3,part2.+part3.+bank2+bank3,engine1+engine3,engine2+engine3,send,bank,part",
+      "+test=latency",
+      "+test=handover",
+      "+test=random +seed=1 +rounds=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -19,7 +19,7 @@ require = for file in $(1); do [ -f $$file ] || { echo "$$file is missing"; exit
 # The kit models the R cells only, and every L and SL cell behaves as its R twin.
 # $(call sim_netlist,final netlist,copy)
 sim_netlist = mkdir -p $(dir $(2)) && \
-  sed -e '/^ \(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9]*_ASAP7_75t_[RL] [^ ]* ();$$/d' \
+  sed -e '/^ \(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9]*_ASAP7_75t_S\?[RL] [^ ]* ();$$/d' \
     -e 's/^\( [A-Za-z0-9]*_ASAP7_75t_\)S\?L /\1R /' $(1) > $(2)
 
 # $(call level_netlists,folder,level) copies the level's netlist and, under the top, the

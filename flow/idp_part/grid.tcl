@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins run across each macro on M4. Each macro gets M5 straps of its own,
 # which stop the core's M5 straps at its halo so that none lies across a macro edge.
 define_pdn_grid -name macros -macro -cells [list $table_master $send_master] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -7,6 +7,8 @@ set aspect_ratio 2.0
 # tracks and brings the top's channels to 11.88 um (doc/plan.rst, Floorplan).
 set frozen_core {193.536 88.560}
 set macro_halo 1.08
+# The core's M5 straps stop at this distance from each macro.
+set grid_halo $macro_halo
 # Rows narrower than 14 um beside a macro get no taps, so every logic column is kept wider.
 set min_logic_column 14.0
 

@@ -30,7 +30,8 @@ global_placement -timing_driven -density $placement_density
 # rises straight over the partition on M7. The cells are held there through
 # the stitching and the second placement, and legalized with the rest.
 # The cells from a register's output to a pin of the partition, through the
-# inverters and buffers on the way, and the pin's x.
+# inverters and buffers on the way, and the pin's x. Timing repair may use a clock
+# inverter (CKINV) on these nets too.
 proc path_to_partition {flop partition} {
   set cells {}
   set nets [list [[$flop findITerm QN] getNet]]
@@ -43,7 +44,7 @@ proc path_to_partition {flop partition} {
         set box [$iterm getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] $cells]
       }
-      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF|CKINV)} [[$inst getMaster] getName]]} {
         lappend cells $inst
         lappend nets [[$inst findITerm Y] getNet]
       }

@@ -107,6 +107,27 @@ timing-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef flow/idp_top/timing.tcl
 	  $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/$(TOP)/logs/timing.log
 
+# Clock arrival at each macro against that at the register that ends its worst read path.
+macro-clocks-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef scripts/macro_clocks.tcl
+	@$(call logged,$(TOP),macro_clocks,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 STAGE=macro_clocks \
+	  STAGE_INPUT=$(TOP_FINAL).odb STAGE_SCRIPT=scripts/macro_clocks.tcl SPEF_FILE=$< SAVE_STAGE=0 \
+	  MACRO_MASTERS="$($(TOP)_MACROS)" $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^MACROS:' $(BUILD)/$(TOP)/logs/macro_clocks.log
+
+# The part of the cycle that the top takes at each group of the partitions' ports, against
+# which the partition's budgets are set. The insertion delay is the partition's mean clock
+# arrival at SS in its sign-off run.
+PORT_GROUPS := bc_* cr_* vd_valid* vd_seq* vd_result* vd_ready* snd_tready snd_tdata* snd_tkeep* snd_tdest* \
+  snd_tlast snd_tvalid cfg_* bist_* rst_n
+port-split-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef scripts/port_split.tcl
+	@insertion=$$(python3 -c 'import json,sys; print(round(1000 * json.load(open(sys.argv[1]))["checks"]["clocks"]["figures"]["clock_arrival_clk_func_SS_ns"]["value"], 1))' \
+	  $(BUILD)/signoff/$(PART)/report.json) || { echo "$(TOP): no sign-off clock arrival of $(PART)"; exit 1; }; \
+	$(call logged,$(TOP),port_split,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 STAGE=port_split \
+	  STAGE_INPUT=$(TOP_FINAL).odb STAGE_SCRIPT=scripts/port_split.tcl SPEF_FILE=$< SAVE_STAGE=0 \
+	  PARTITION_INSERTION_PS=$$insertion PARTITIONS="u_part0 u_part1 u_part2 u_part3" PORT_GROUPS="$(PORT_GROUPS)" \
+	  $(RUN_ROUTER) flow/lib/stage.tcl)
+	@grep -h '^SPLIT:' $(BUILD)/$(TOP)/logs/port_split.log
+
 # The top's abstract and timing models, for a chip that places it as a block. The chip
 # feeds it through bumps on its M9 straps, which the abstract gives as its supply pins.
 $(TOP)_ABSTRACT_SUPPLY_LAYER := M9
