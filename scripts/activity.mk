@@ -40,7 +40,7 @@ activity:
 	@read start end < $(call activity_window,$(ACTIVITY_DIR)); \
 	timeout $(ACTIVITY_WALL) $(call simulate_window,$(ACTIVITY_DIR)/files.f,$(ACTIVITY_TOPS),$(ACTIVITY_TEST),$(ACTIVITY_DIR)/nets.saif,$(subst /,.,$(ACTIVITY_SCOPE)),$$((start * 1000)),$$((end * 1000))) \
 	  > $(ACTIVITY_DIR)/window.log 2>&1; \
-	$(call window_ended,$(ACTIVITY_DIR)/nets.saif,$$((end * 1000))) || \
+	$(call window_ended,$(ACTIVITY_DIR)/nets.saif,$$((end * 1000)),$(CORE_PERIOD)) || \
 	  { tail -n 20 $(ACTIVITY_DIR)/window.log; echo "the window run did not stop at the window's end, log in $(ACTIVITY_DIR)/window.log"; exit 1; }
 	@python3 scripts/saif_pins.py $(ACTIVITY_DIR)/nets.saif $(ACTIVITY_SAIF) --scope $(ACTIVITY_SCOPE) --top idp_top \
 	  --netlist $(ACTIVITY_DIR)/idp_top.v --netlist $(ACTIVITY_DIR)/idp_part.v \
