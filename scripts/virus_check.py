@@ -116,7 +116,10 @@ def main():
     print(f"VIRUS: window {figures['virus_start_ns']:.0f} to {figures['virus_end_ns']:.0f} ns, {cycles} cycles "
           f"of {period_ns:.3f} ns; trace {len(rows)} cycles, SAIF {saif_ps / 1000:.0f} ns with "
           f"{clock.get('TC', 0) // 2} clk cycles")
-    if len(rows) != cycles or saif_ps != end_ps - start_ps or abs(clock.get("TC", 0) // 2 - cycles) > 1:
+    # A period of no whole number of ps puts one edge more or less in the window, and the
+    # simulator stops on the last event before its end.
+    if (abs(len(rows) - cycles) > 1 or not end_ps - start_ps - period_ps < saif_ps <= end_ps - start_ps
+            or abs(clock.get("TC", 0) // 2 - cycles) > 1):
         failures.append("the trace, the SAIF file and the run's figures cover different windows")
 
     # CLOCK GATES
