@@ -299,6 +299,16 @@ macro-clocks-$(PART): $(BUILD)/$(PART)/$(PART).spef scripts/macro_clocks.tcl
 
 .PHONY: macro-clocks-$(PART)
 
+# The released grade's signal pins, which a speed grade places as they are. The files are
+# committed, and this rewrites them from the 1.0 GHz grade's layouts.
+freeze-pins: $(BUILD)/idp_part/floorplan.odb $(BUILD)/idp_top/pins.odb
+	@python3 scripts/freeze_pins.py $(BUILD)/idp_part/floorplan.def flow/idp_part/pins_release_1_3.tcl \
+	  --source "release 1.3's partition (floorplan.def of commit 55d2a8b)"
+	@python3 scripts/freeze_pins.py $(BUILD)/idp_top/pins.def flow/idp_top/pins_release_1_3.tcl \
+	  --source "release 1.3's top (pins.def of commit 55d2a8b)"
+
+.PHONY: freeze-pins
+
 # Floorplan targets of the routed partition, as the top's are checked on its routed layout.
 routed-targets-$(PART): $(BUILD)/$(PART)/finish.odb
 	@echo "$(PART): floorplan and scan targets of the routed partition"

@@ -44,4 +44,9 @@ record                                        stage reached       WNS     TNS   
 ``idp_top_metal_eco.rst`` (metal ECO)         ECO, extracted      +47.1   0      +10.3  1 edge    0    4,894
 ``release_1_3.rst`` (partition)               release             +34.5   0      +8.3   0         0    4,931
 ``release_1_3.rst`` (top)                     release             +55.2   0      +6.9   1 edge    0    4,894
+``idp_1g2_layouts.rst`` (part, first)         sign-off            +21.0   0      +7.8   2 edges   0    4,878
+``idp_1g2_layouts.rst`` (part, final)         sign-off            +31.1   0      +7.9   2 edges   0    4,874
+``idp_1g2_layouts.rst`` (top, first)          ECO, extracted      +17.9   0      +11.1  2 edges   0    4,855
+``idp_1g2_layouts.rst`` (top, M8 only)        sign-off            +18.2   0      +6.3   2 edges   0    4,713
+``idp_1g2_layouts.rst`` (top, final)          sign-off            +19.5   0      +6.7   2 edges   0    4,779
 ============================================  ==================  ======  =====  =====  ========  ===  =========

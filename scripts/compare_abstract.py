@@ -684,7 +684,7 @@ def compare_pins(report, prefix, reference, candidate, edges):
     return supply_shapes
 
 
-def compare_lef(report, reference_path, candidate_path, macro_name):
+def compare_lef(report, notes, reference_path, candidate_path, macro_name):
     reference_units, reference_macros = read_lef(reference_path)
     candidate_units, candidate_macros = read_lef(candidate_path)
     reference = pick_macro(reference_path, reference_macros, macro_name)
@@ -705,9 +705,11 @@ def compare_lef(report, reference_path, candidate_path, macro_name):
 
     supply_shapes = compare_pins(report, "", reference.pins, candidate.pins, reference_edges)
 
+    # The obstructions say what the block holds inside its outline, which a speed grade
+    # may change (its SLVT cells add implant layers), so they are shown and not judged.
     obs_layers = sorted({layer for layer, _ in reference.obs} | {layer for layer, _ in candidate.obs})
     for layer in obs_layers:
-        compare_shape_sets(report, "obs", "", [shape for shape in reference.obs if shape[0] == layer],
+        compare_shape_sets(notes, "note obs", "", [shape for shape in reference.obs if shape[0] == layer],
                            [shape for shape in candidate.obs if shape[0] == layer])
     return len(reference.pins), supply_shapes
 
@@ -740,14 +742,16 @@ def main():
         return 2
 
     report = Report()
+    notes = Report()
     try:
-        pins, supply_shapes = compare_lef(report, args.reference, args.candidate, args.macro)
+        pins, supply_shapes = compare_lef(report, notes, args.reference, args.candidate, args.macro)
         if args.reference_def:
             def_counts = compare_def(report, args.reference_def, args.candidate_def)
     except InputError as error:
         print(f"DROPIN: fail, {error}")
         return 2
 
+    notes.show()
     report.show()
     if report.count():
         print(f"DROPIN: fail, {report.count()} differences")

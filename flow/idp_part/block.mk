@@ -19,3 +19,6 @@ $(PART)_GDS_ALLOW_EMPTY := fake.*
 
 # The router may take eight threads, also in the ECO's route.
 $(BUILD)/$(PART)/route.odb $(BUILD)/$(PART)/eco.odb: private THREADS := 8
+
+# A speed grade places the released partition's pins.
+$(PART)_floorplan_INPUTS := $(if $(GRADE),flow/idp_part/pins_release_1_3.tcl)

@@ -143,11 +143,16 @@ if {$grouped ne [lsort [port_names *]] || [llength $grouped] != [llength [lsort 
   error "PINS: the port groups do not cover every port exactly once"
 }
 
-set edge_width [expr {$die_right - 2.0}]
-set left 1.0
-foreach group $groups {
-  set right [expr {$left + $edge_width * [llength $group] / [llength $grouped]}]
-  set_io_pin_constraint -pin_names $group -region [format "top:%.3f-%.3f" $left $right] -group -order
-  set left $right
+# A speed grade takes the pins of the released partition, so that the same top serves it.
+if {[info exists frozen_pins]} {
+  source $frozen_pins
+} else {
+  set edge_width [expr {$die_right - 2.0}]
+  set left 1.0
+  foreach group $groups {
+    set right [expr {$left + $edge_width * [llength $group] / [llength $grouped]}]
+    set_io_pin_constraint -pin_names $group -region [format "top:%.3f-%.3f" $left $right] -group -order
+    set left $right
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0

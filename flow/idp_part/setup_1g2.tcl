@@ -9,3 +9,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # halo, so that the rows there are fed from both ends. At 1.08 um it stopped above
 # the buffer, and the row ends beside it hung 5.4 um from the next strap.
 set grid_halo 1.0
+
+# PINS
+set frozen_pins flow/idp_part/pins_release_1_3.tcl

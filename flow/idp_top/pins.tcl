@@ -1,3 +1,11 @@
+# PINS OF THE RELEASED TOP
+# A speed grade takes every signal pin of the released top, so that it drops into the
+# same place in the chip.
+if {[info exists frozen_pins]} {
+  source $frozen_pins
+  return
+}
+
 set block [ord::get_db_block]
 set die_width [microns [[$block getDieArea] xMax]]
 set die_height [microns [[$block getDieArea] yMax]]

@@ -47,6 +47,9 @@ else
 TOP_RESYNTH := $(BUILD)/$(TOP)
 endif
 
+# A speed grade places the released top's pins.
+$(TOP)_pins_INPUTS := $(if $(GRADE),flow/idp_top/pins_release_1_3.tcl)
+
 # The partitions are hardened blocks: the top reads their abstract and the timing models
 # written from the hand-off extraction, which times the vias as sign-off does.
 $(TOP)_PART_VIEWS := $(BUILD)/$(PART)/abstract/$(PART).lef \
