@@ -68,4 +68,28 @@ foreach net {VDD VSS} {
   }
 }
 
+# SOUTH M8
+# Where a setting asks, the M8 straps whose centre lies below a height are widened about
+# their centre, for the inverse banks' current to the bumps. The M9 straps end at their
+# last M8 crossing beside the notch, far north of these, so they keep their shapes.
+if {[info exists south_m8]} {
+  lassign $south_m8 m8_width m8_top
+  set widened 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre >= [dbu $m8_top]} continue
+        set half [expr {[dbu $m8_width] / 2}]
+        set shape [list [$box getTechLayer] [$box xMin] [expr {$centre - $half}] [$box xMax] [expr {$centre + $half}] [$box getWireShapeType]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire {*}$shape
+        incr widened
+      }
+    }
+  }
+  puts "GRID: $widened M8 straps widened to $m8_width um below y = $m8_top um"
+}
+
 check_supply

@@ -4,6 +4,13 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 
+# GRID
+# The inverse banks' current reaches the bumps of the checkerboard, up to 50 um away,
+# sideways along M8. Below y = 150 um the M8 straps are 1.5 um wide, not 1.4, which
+# leaves the 1.0 um spacing of wide M8 at the 5.0 um pitch of a pair. The straps keep
+# their places, so the M9 straps and their vias stay as they are.
+set south_m8 {1.5 150.0}
+
 # PINS
 set frozen_pins flow/idp_top/pins_release_1_3.tcl
 
