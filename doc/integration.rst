@@ -373,3 +373,41 @@ Estimates
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins,
   extracted no device, and traced the partitions only to their pins. The kit has no
   antenna rules either.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade (``idp_top_1g2`` with ``idp_part_1g2`` inside) takes the 1.0 GHz
+grade's place in the chip without a change there. It is not released yet, and its
+hand-off views have not been gathered (``make GRADE=1g2 handoff``). Figures are from the
+sign-off runs and own scripts of ``runs/idp_1g2_layouts.rst``.
+
+What stays:
+
+* the module names, ports and registers, revision 0x1D90_0002, and the function;
+* the L-shaped outline, the notch, every signal pin's layer, position and order, and
+  the M9 supply pins under the 24 VDD and 24 VSS bumps (``make dropin`` compares the
+  abstract and DEF with release 1.3's);
+* the partitions' outline, pins and places, the macros and the BIST procedure.
+
+What differs:
+
+================================  ===============================================  ============================================
+figure                            1.2 GHz grade                                    1.0 GHz grade
+================================  ===============================================  ============================================
+``clk`` in ``func``               0.833 ns                                         1.0 ns
+port budgets, ID, send, inverse   375, 334, 417 ps                                 450, 400, 500 ps
+``pclk`` to ``clk`` bound         1.5 ns                                           2 ns
+mean arrival of ``clk``           332, 247, 199 ps (SS, TT, FF)                    473, 340, 263 ps
+SLVT cells                        10.6% partition, 15.7% top                       none
+power, virus window (TT)          443.4 mW, 88.4 to 88.6 mW an instance            371.3 mW, 74.3 mW a partition
+leakage (TT)                      0.86 mW top cells, 1.10 mW a partition           0.78 mW top cells, 1.04 mW a partition
+static IR, virus window           1.57%/1.76% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
+IR, 1.25 x virus, worst instance  1.17% VDD, 1.30% VSS                             0.99% VDD, 1.09% VSS
+setup at SS, hold at FF           +30.0 ps, +8.4 ps top; +20.6, +8.0 ps partition  +55.2, +6.9 ps top; +34.5, +8.3 ps partition
+================================  ===============================================  ============================================
+
+The grade's timing models, SDC and SPEF must be taken from its own hand-off, since its
+arcs are shorter. A chip that bins the core clock must also run the ID source, the NIC
+and the gradient path at 1.2 GHz, because the grade's port budgets keep their share of
+the period.

@@ -276,3 +276,70 @@ instance       VDD at virus       VSS at virus       VDD x1.25        VSS x1.25
 ``u_part3``    0.40% + 0.39%      0.43% + 0.41%      0.99%            1.05%
 top alone      1.34%              1.51%              1.67%            1.89%
 =============  =================  =================  ===============  ===============
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade's macros draw the same energy an access at 0.833 ns: 9.6 mW for a
+staging SRAM, 3.6 mW for a dedup table and a send buffer, and 2.4 mW for an inverse
+bank. The virus window is the workload's at a 0.833 ns clock. The shares at virus
+power are 0.6% for the partition and 1.8% for the top, 2.4% in all. The bumps and the
+M9 straps, which are the top abstract's supply pins, are those of the 1.0 GHz grade in
+every layout of the grade (``runs/idp_1g2_layouts.rst``).
+
+==============================================  ================================================  ==================
+map                                             layout                                            worst VDD / VSS
+==============================================  ================================================  ==================
+``images/ir/idp_part_1g2_vdd_before.png``,      first partition, grid halo 1.08 um                0.72% / 0.49%
+``_vss_before``
+``images/ir/idp_part_1g2_vdd.png``, ``_vss``    final partition, grid halo 1.0 um                 0.47% / 0.49%
+``images/ir/idp_top_1g2_vdd_before.png``,       final top with release 1.3's grid                 1.60% / 1.81%
+``_vss_before``
+``images/ir/idp_top_1g2_vdd.png``, ``_vss``     final top, M8 1.5 um wide south of y = 150 um     1.57% / 1.76%
+==============================================  ================================================  ==================
+
+Every top in the table has the released grade's pins. Two earlier tops, with pins
+of their own, read 1.46% / 1.77% with release 1.3's grid, and 1.51% / 1.68% with M8
+straps of 2.0 um at a 6.0 um pitch. That pitch moved the M9 straps' ends beside the
+notch, so it was dropped.
+
+Hot spots of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
++------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
+| place                              | drop              | cause                                             | fix, or why none                     |
++====================================+===================+===================================================+======================================+
+| partition, east end of slice 3's   | 5.06 mV VDD       | the VDD strap due at x = 184.524 um crosses the   | fixed: the grade's grid halo is      |
+| column by ``g_engine[3].u_send``:  | (0.72%), first    | send buffer's 1.08 um halo by 56 nm and stops     | 1.0 um, so the strap runs down past  |
+| ``clkbuf_leaf_125_clk`` (183.9,    | layout            | above the buffer. The last 5.4 um of those rows   | the buffer. Now 0.47% VDD, at the    |
+| 34.3)                              |                   | took VDD from the west only, and a leaf buffer of | send buffers' centres                |
+|                                    |                   | the LVT tree stood at their end (the same gap     |                                      |
+|                                    |                   | held 1.44 mV in release 1.3)                      |                                      |
++------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
+| partition, send buffers' centres   | 3.43 mV VSS       | each register file's 3.6 mW of access and its     | none: within the 0.6% share          |
+| in all four slices (y = 19 um)     | (0.49%), 3.29 mV  | Liberty power enter at the middle of its M4 bars, |                                      |
+|                                    | VDD (0.47%)       | as at 1.0 GHz                                     |                                      |
++------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
+| top, inverse banks at y = 22.6 um: | 12.66 mV VSS      | as at 1.0 GHz: the nearest bump of a net is 45 to | fixed within the share: the M8       |
+| ``g_bank[1]`` on VSS,              | (1.81%), 11.23 mV | 50 um away in the checkerboard, and each bank's   | straps south of y = 150 um are 1.5   |
+| ``g_bank[3]`` on VDD               | VDD (1.60%),      | current (2.4 mW of access) runs sideways on M8    | um wide, not 1.4, the widest that    |
+|                                    | before            | and along the thin M9 straps to it                | the 1.0 um spacing of wide M8 allows |
+|                                    |                   |                                                   | at their pitch. Now 12.35 mV VSS     |
+|                                    |                   |                                                   | (1.76%) and 10.97 mV VDD (1.57%).    |
+|                                    |                   |                                                   | M9 and the bumps stay as the         |
+|                                    |                   |                                                   | abstract and the chip fix them       |
++------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
+| top, south edge rows under the     | 9.96 mV VSS at    | rows 20 to 25 um south of the first bump row,     | the same straps: 9.68 mV VSS and     |
+| banks: fill at (118.3, 2.2) on     | (118.3, 2.2),     | beside the banks                                  | 9.62 mV VDD at the same places       |
+| VSS, at (180.7, 2.4) on VDD        | 9.87 mV VDD at    |                                                   |                                      |
+|                                    | (180.7, 2.4),     |                                                   |                                      |
+|                                    | before            |                                                   |                                      |
++------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
+
+The M8 change moves no cell and no strap, only the south straps' width, and the layout
+was built again from the grid stage with it. Timing after the work, in sign-off: setup +30.0 ps at SS and hold +8.4
+ps at FF, as before it. Flat timing gives +26.9 ps and +10.1 ps, and skew is 53.1 ps
+through the hierarchy and 35.5 ps in the worst partition at SS. Spreading the banks' clock
+buffers was not tried, since the banks' own drop binds.
+
+At 1.25 times virus power, ``make ir-sum`` gives at most 1.17% VDD and 1.30% VSS at a partition instance (``u_part2`` and ``u_part3`` on VDD, ``u_part2`` on VSS), and 1.96% and 2.21% for the top alone, against 3%.

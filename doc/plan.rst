@@ -600,3 +600,164 @@ The ECO takes 13 spares in three groups beside the register block and the clock 
 where the spares were placed for it. On the ECO'd top it lists the spares taken and
 reports the reach of what is left: the NOR2, AND2, OAI21 and OR2 nearest the register
 block are now 23.5 to 30.7 um away.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is the design of revision 0x1D90_0002 laid out again for a core
+clock of 0.833 ns at SS, for chips that bin the core at 1.2 GHz. It has the same
+RTL, the same 38 macros and ``QUEUE_DEPTH`` 8, and drops into the place of the
+1.0 GHz top: outline, notch, pins (names, layers, positions and order) and bump
+map are those of release 1.3, and the partition keeps its 194.400 x 91.800 um
+outline. The 1.0 GHz grade keeps building byte for byte.
+
+``make GRADE=1g2 TARGET`` builds the grade's levels ``idp_part_1g2`` and
+``idp_top_1g2`` in ``build/idp_part_1g2`` and ``build/idp_top_1g2``, and any target
+named for one of them (``route-idp_part_1g2``, ``signoff-idp_top_1g2``) runs under
+the grade by itself. ``make signoff-1g2`` builds both levels and runs their
+sign-off and our own scripts. Modules, instances, modes, clocks and ports keep
+their names.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 0.833 ns in ``func`` and 10 ns in ``shift``, ``pclk`` at 10 ns,
+with the uncertainties and derates of the 1.0 GHz grade. The core period is the
+one variable of each level's ``func`` constraints (``CORE_PERIOD``, in ps), which
+make passes to every tool and sign-off sets in each configuration.
+
+A chip that runs this grade runs the ID source, the NIC and the gradient path in
+the same bin, so each stream keeps its share of the period, rounded up to a whole
+ps:
+
+=========================  ===========  ================  ================
+ports                      share        1.0 GHz           1.2 GHz
+=========================  ===========  ================  ================
+``ids_*``                  45%          450 ps            375 ps
+``snd0_*`` to ``snd3_*``   40%          400 ps            334 ps
+``inv_*``                  50%          500 ps            417 ps
+``apb_*``                  4 ns         4 ns              4 ns
+others                     20%          200 ps            167 ps
+=========================  ===========  ================  ================
+
+Crossings
+~~~~~~~~~
+
+The APB request crosses into ``clk`` on the two-stage ``u_regs.u_req_sync``, and its
+address, write bit and data are held by the APB side from before the request rises.
+The core reads them in the cycle after ``req_sync`` rises: the first stage captures
+the request at core edge k, ``req_sync`` is high after edge k + 1, and the registers
+that decode the access (the access flag, the BIST quiesce) capture at edge k + 2. A
+request launched just before edge k leaves its address and data two core periods, less
+the capturing flip-flop's setup (about 40 ps at SS) and the 30 ps setup uncertainty,
+and less any lead of the synchronizer's clock over the capturing flip-flop's on the
+core tree. At 0.833 ns that is 1,666 - 70 = 1,596 ps before the skew, so we bound
+every ``pclk`` to ``clk`` path at 1.5 ns, which leaves 96 ps for the skew between the
+two core flip-flops. The 1.0 GHz grade keeps its 2 ns bound, as released. The bound
+of ``clk`` to ``pclk`` paths stays at 2 ns in both grades, because the APB side acts two
+10 ns ``pclk`` cycles after its own capture. The locked 2 ns is a ceiling for both.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are set against the routed top of the grade. ``make
+port-split-idp_top_1g2`` reads the top's extracted layout at SS with the partition's
+hand-off models, and for each group of partition ports gives the part of the cycle
+that the top takes on its worst path. It counts from the partition's own reference
+clock, the clock at its ``clk`` pin plus its mean insertion delay at SS in its
+sign-off run (about 165 ps). An input's figure is its data's arrival at the pin
+after that clock, and an output's is the period less the time from that clock to the
+latest arrival that the top allows at the pin. On the grade's final top:
+
+======================================  ===========  ==================  ==========  ======
+ports                                   direction    top's worst, ps     budget, ps  spare
+======================================  ===========  ==================  ==========  ======
+``bc_*``                                in           479.8               500         20.2
+``cr_*``                                out          354.4               500         145.6
+``vd_valid vd_seq vd_result``           out          436.2               500         63.8
+``vd_ready``                            in           248.6               500         251.4
+``cfg_*``, ``bist_start``, ``rst_n``    in           435.7               500         64.3
+``bist_done bist_fail``                 out          364.1               500         135.9
+``snd_tready``                          in           445.3               533         87.7
+``snd_tvalid``                          out          542.5               533         -9.5
+``snd_tdata snd_tdest`` and the rest    out          507.1               533         25.9
+======================================  ===========  ==================  ==========  ======
+
+We set the budgets from the grade's first routed top, whose worst figures were 488.0 ps
+for the core ports and 520.3 ps for the send stream, so 500 and 533 ps left 12 ps and
+13 ps to spare. The final top, with the released pins, takes 542.5 ps at ``snd_tvalid``,
+9.5 ps past the send budget. The partition's send outputs have +61.1 ps at SS in its
+sign-off, so both levels and flat timing still pass, but the send outputs' budget must
+be set again from this top, to 560 ps, in the next layout of the partition. At 1.0 GHz
+the same ports had 600 and 700 ps. The send stream's outputs bind: the partition's
+registers drive the top's ports through the spine, and the top keeps 334 ps of the
+cycle for the NIC.
+
+The ready paths cross both levels in one cycle. Their split at SS:
+
+===================  ==========  =====================  ======================  ==================
+path                 outside     top                    partition               slack at SS
+===================  ==========  =====================  ======================  ==================
+``snd*_tready``      334 ps      about 110 ps of route  270 ps inside           +37.3 ps inside
+``inv_tready``       417 ps      386 ps inside          none                    +86.5 ps at the top
+===================  ==========  =====================  ======================  ==================
+
+Both slacks are on the router's extraction of the final layouts.
+
+For ``snd*_tready`` the top's route is the top's figure (445.3 ps) less the NIC's 334
+ps, and the partition has 833 - 533 - 30 = 270 ps inside for the drain's grant, of
+which its path from ``snd_tready`` to ``u_drain.out_beat[113]`` leaves +37.3 ps.
+``inv_tready`` stays within the top, where its worst path ends at the enable of the
+inverse stream's output clock gate. On the first top it was the top's worst path
+(+18.2 ps in sign-off, ``runs/idp_1g2_layouts.rst``).
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.3 met 1.0 GHz with +34.5 ps in the partition and +55.2 ps at the top, so at
+0.833 ns every path had to gain up to 167 ps. The grade changes the flow in these
+places, each in the level's ``setup_1g2.tcl`` or behind a setting that only the grade
+sets, so that the 1.0 GHz grade rebuilds as released:
+
+* Synthesis at 0.833 ns with RVT, LVT and SLVT cells, and repair with all three. SLVT
+  is about 15% faster than LVT at SS and leaks about six times as much, and synthesis
+  and repair take it only where a path needs it. The layouts hold 10.6% SLVT cells in
+  the partition and 15.7% at the top, against the limit of 32% (``make vt-share``).
+* Clock trees of LVT buffers. The mean clock arrival at SS in sign-off falls from 209
+  to 164 ps in the partition and from 473 to 332 ps at the top, and with it the part of
+  every path's clock that the 5% derates charge.
+* The staging SRAMs, send buffers and dedup tables stay on the register tree. With the
+  LVT tree the staging SRAMs are clocked 8.9 and 15.1 ps after the credit registers
+  that their read data feeds, and the send buffers up to 7.2 ps after the drain's
+  (``make macro-clocks-LEVEL``), against 6.2 to 6.7 ps at the top of release 1.3 by the
+  same measure. Moving the partition's macros one buffer up the tree spread its
+  arrivals to 100 ps (``runs/idp_1g2_layouts.rst``), so none is moved, and the SRAMs
+  are not clocked ahead of their registers.
+* The partition's grid stops its M5 straps 1.0 um from a macro, not 1.08 um, so that
+  the VDD strap beside each send buffer reaches the rows below (``doc/ir.rst``).
+* Both levels place the released grade's signal pins as they are
+  (``flow/idp_part/pins_release_1_3.tcl`` and ``flow/idp_top/pins_release_1_3.tcl``,
+  written by ``make freeze-pins``). The pin placer follows the netlist, and the
+  grade's own synthesis had moved 192 partition pins and 674 top pins.
+* The top's repair leaves ``scan_en`` and ``test_mode`` free, as the partition's does,
+  so that it sizes the scan enable tree for slew.
+
+The top's grid is the 1.0 GHz grade's. Wider M8 straps at a new pitch cut the worst
+VSS drop but moved the ends of the M9 straps beside the notch, which are the abstract's
+supply pins, so they were taken out again (``runs/idp_1g2_layouts.rst``). Placement,
+the floorplans, scan, spares and the ECO stage are those of the 1.0 GHz grade. We added no fence for the scatter's credit logic or the drain, since the first
+placement met setup at both levels and gave no path to judge one by.
+
+Drop-in
+~~~~~~~
+
+A chip takes either grade in the same place. ``make dropin`` compares the grade's top
+abstract with release 1.3's, and the pins and die area of its DEF with those of release
+1.3's final DEF: the macro, its size and L-shaped outline, and every pin's name,
+direction, use, layer, rectangle and order along its edge, supply pins included. It
+fails on any difference, and ``make case-dropin_pin_moved`` shows it fail on one pin
+moved by one M4 track. Obstructions are shown and not judged, because the grade's SLVT
+cells add implant layers to them. The grade's top and partition pass it, since both
+place the released grade's pins (Implementation), and the top's grid, and so its M9
+supply pins under the bumps, is the 1.0 GHz grade's. ``make notch-access`` routes a
+chip's wires to the notch pins of the grade's abstract.

@@ -21,9 +21,63 @@ planted case. `signoff run --release` gave SIGNOFF PASS at both levels, with `re
 comparing the rebuilt layouts with `runs/signoff.csv` and `frozen` holding the top to
 release 1.2's. `make handoff` passed every check. Release 1.2 is commit 1570036
 (`runs/release_1_2.rst`), release 1.1 commit 4aae94b (`runs/release_1_1.rst`) and
-release 1.0 commit b6d78b4 (`runs/release_1.rst`).
+release 1.0 commit b6d78b4 (`runs/release_1.rst`). The current scripts still rebuild
+release 1.3's layouts byte for byte (partition `finish.def` dd0f840c0b1b, top
+`finish.def` 7372a7c861b3 and `metal_eco.def` 96ed2312eb0a).
 
-Changed since 1.2:
+### Speed grade 1.2 GHz
+
+The 1.2 GHz grade (`make GRADE=1g2 ...`, levels `idp_part_1g2` and `idp_top_1g2`, the plan,
+Speed grade 1.2 GHz) lays out the same RTL again at 0.833 ns on the 1.0 GHz grade's
+outlines, pins and bumps. It is not released yet: release 1.4 has not been run. Both
+levels meet setup and hold at 0.833 ns in sign-off, in flat timing and within the skew
+and IR limits, and the top drops into release 1.3's place (`make dropin`). Sign-off ends
+OPEN, not PASS, at both levels, on one cause: the locked testbench's dedup run stops at a
+0.833 ns clock with "the traffic ended before the last write" (its COUNT_CLEAR sweep runs
+fixed traffic under APB writes spaced in `pclk` edges), so its bench and gate runs fail,
+and coverage and mutants, which need every run to pass, cannot run (`tb/pending`). The
+same run passes at 1.0 ns on the same RTL. At the top, `levels` is OPEN for the same
+reason at the partition. The figures are from the sign-off runs and own scripts on the
+layouts of commit ec04ad7 (`runs/idp_1g2_layouts.rst`).
+
+| target | limit | 1.2 GHz grade | 1.0 GHz grade (release 1.3) |
+|---|---|---|---|
+| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +20.6 ps partition, +30.0 ps top | +34.5 ps, +55.2 ps |
+| hold at FF, 10 ps uncertainty | met | +8.0 ps partition, +8.4 ps top | +8.3 ps, +6.9 ps |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +26.9 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
+| clock skew within a partition | 80 ps | 35.5 ps at SS (69.3 ps with derates) | 46.0 ps (93.7 ps) |
+| clock skew through the hierarchy | 100 ps | 53.1 ps at SS (87.5 ps with derates) | 61.3 ps (109.0 ps) |
+| `pass_cycles`, `pass_ns` | 300, 250 ns | 266, 221.6 ns | 266 |
+| `one_owner_cycles`, `one_owner_ns` | 1,040, 866.7 ns | 1,024, 853.0 ns | 1,024 |
+| SLVT share | 32% | 10.6% partition, 15.7% top | 0% |
+| port budgets outside (ID, send, inverse) | 45%, 40%, 50% | 375, 334, 417 ps | 450, 400, 500 ps |
+| partition utilization | 52% | 51.9% routed | 52.1% |
+| static IR, top, at virus power | 1.8% (1.6%) | 1.57% VDD, 1.76% VSS | 1.34%, 1.52% |
+| static IR, partition, at virus power | 0.6% (0.8%) | 0.47% VDD, 0.49% VSS (88.7 mW) | 0.39%, 0.41% |
+| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.30% VSS at the worst instance; top alone 1.96%, 2.21% | 0.99%, 1.09% |
+| power at virus, top with its partitions | | 443.4 mW (88.7 mW a partition) | 371.3 mW |
+| drop-in: outline, notch, pins, bumps | release 1.3's | equal (`make dropin`), notch access routed | |
+| DRC, LVS, routing | clean | 0 violations at both levels | 0 |
+| scan shift, four-state, BIST on the final netlists | pass | pass | pass |
+| bench, coverage, mutants | pass | OPEN: the dedup run at 0.833 ns, `tb/pending` | pass |
+
+Open in the grade, besides the bench:
+
+- The routed top takes 542.5 ps of the cycle at `snd_tvalid`, 9.5 ps more than the
+  partition's 533 ps send budget (`make port-split-idp_top_1g2`). The partition's send
+  outputs have +61.1 ps at SS, so flat timing passes, but the budget must be set again
+  from this top (the plan, Partition budgets).
+- The top's IR hot spots at the inverse banks and south rows stay where release 1.3 left
+  them. With release 1.3's grid the top read 1.81% VSS, over its 1.8% share, and M8
+  straps widened to 1.5 um in the south brought it to 1.76%. M8 can grow no more at its
+  pitch, and a new pitch moved the M9 straps' ends, which the drop-in check refuses. The
+  banks' clock buffers were not spread (`doc/ir.rst`, Speed grade 1.2 GHz).
+- The staging SRAMs are clocked 8.9 and 15.1 ps after the credit registers that their
+  read data feeds, not ahead of them; moving macros up the tree spread the partition's
+  arrivals to 100 ps (`runs/idp_1g2_layouts.rst`).
+- The grade's hand-off (`make GRADE=1g2 handoff`) and release runs were not made.
+
+Changed in release 1.3 since 1.2:
 
 - `COUNT_CLEAR` clears only the counters that bits [3:0] of the write select, and all
   four when [3:0] is 0, as before. `ID` reads 0x1D90_0002 (`doc/interface.rst`,
@@ -126,8 +180,8 @@ The test command, which CI runs:
 It runs the function checks of both levels (bench, coverage, mutants), the
 partition's flow through global placement with its constraint and supply
 checks, the equivalence of that netlist with the RTL, the early sign-off run
-of both levels, the floorplan and scan target checks, and the planted cases
-that each of these checks must reject. It ends with one line that counts the
+of both levels and of the 1.2 GHz grade's partition, the floorplan and scan target
+checks, and the planted cases that each of these checks must reject. It ends with one line that counts the
 steps passed and failed.
 
 | target | result |
@@ -152,6 +206,11 @@ steps passed and failed.
 | `make bench-netlist-idp_top` | the bench's dedup run, with the COUNT_CLEAR and ID checks, on the final netlists |
 | `make spare-table` | spare cells of each level's final layout by kind and group, the spares that the ECO took, and the farthest standard cell from a free spare of each kind (the plan, Spare cells) |
 | `make spare-images` | a picture of each routed level with its spare groups marked |
+| `make GRADE=1g2 TARGET`, `make route-idp_part_1g2` and so on | any target of the 1.2 GHz grade, whose levels build in `build/idp_part_1g2` and `build/idp_top_1g2`; a target named for a grade's level runs under its grade by itself |
+| `make signoff-1g2` | both levels of the 1.2 GHz grade to GDS and sign-off, then the own scripts and the drop-in check |
+| `make dropin` (with `GRADE=1g2`) | the grade's top abstract and DEF against release 1.3's: outline, pins, order and supply pins |
+| `make freeze-pins` | the released grade's signal pins as the files that the 1.2 GHz grade places (`flow/*/pins_release_1_3.tcl`) |
+| `make macro-clocks-LEVEL`, `make port-split-idp_top_1g2` | clock arrival at each macro against its read data's registers, and the top's share of the cycle at each group of partition ports |
 
 The build goes to `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
