@@ -171,3 +171,60 @@ Findings
        on the other ports, with every output from a flip-flop.
      - partition sign-off configuration, flat timing across the hierarchy
        (``make flat-timing``)
+
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade's section of the plan was read once more against the budgets, at
+limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 450, 400 and 500 ps outside, the inverse stream's ready would leave
+       303 ps for a path that took about 424 ps at 1.0 GHz.
+     - serious
+     - The grade's neighbours run in the same bin, so each stream keeps its
+       share of the period: 375, 334 and 417 ps.
+     - the grade's port budgets in sign-off, and the split of each ready path
+       (the plan, Partition budgets)
+   * - S2
+     - The top's worst path, staging SRAM to the credit compare, needs about
+       112 ps, and SLVT on all of it gives about 90.
+     - serious
+     - Clock tree first (LVT buffers, 473 to 332 ps of insertion), then
+       synthesis at 0.833 ns with SLVT. The SRAMs are clocked 8.9 and 15.1 ps
+       after the credit registers, not ahead of them.
+     - top sign-off setup +30.0 ps at SS on that path;
+       ``make macro-clocks-idp_top_1g2``; ``runs/idp_1g2_layouts.rst``
+   * - S3
+     - Scaled by power, the top reaches 1.82% to 1.85% at its south-edge hot
+       spots against a 1.8% share.
+     - serious
+     - Shares kept at 0.6% and 1.8%. The partition's grid halo beside the
+       macros is 1.0 um, and the top's M8 straps south of y = 150 um are
+       1.5 um wide; bumps and M9 unchanged.
+     - IR maps before and after (``doc/ir.rst``); sign-off IR 0.49% and
+       1.76%; ``make ir-sum``
+   * - S4
+     - The APB crossings' 2 ns bound is 2.4 core cycles at 1.2 GHz, while the
+       core may act two cycles after the request's capture.
+     - serious
+     - The grade bounds ``pclk`` to ``clk`` paths at 1.5 ns, derived in the
+       plan (Crossings). The 2 ns stays a ceiling.
+     - the grade's SDC and its ``sdc`` and ``constrained`` checks in sign-off
+   * - S5
+     - ``snd*_tready`` has no proven split between the top's route and the
+       partition's drain.
+     - serious
+     - The partition's budgets are set from the routed top, and the plan
+       records the split. The final top takes 542.5 ps at ``snd_tvalid``, over
+       the 533 ps budget; the budget is to be set again.
+     - ``make port-split-idp_top_1g2``, partition sign-off, flat timing
