@@ -31,7 +31,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = ["snd_*"]
 modes = ["func"]
 input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["*"]

@@ -33,10 +33,11 @@ set_load 5 [all_outputs]
 # PORT BUDGETS
 # Every output leaves a flop and every input reaches flops through at most a buffer
 # tree and one mux, so the top's wires get the rest of the cycle. Each grade's outside
-# delays, core ports then send stream, come from its routed top (the plan, Port budgets).
+# delays (core ports, send input, send outputs) come from its routed top (the plan,
+# Port budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-lassign [dict get {1000 {600 700} 833 {500 533}} $core_period] core_outside send_outside
+lassign [dict get {1000 {600 700 700} 833 {500 533 560}} $core_period] core_outside send_in_outside send_out_outside
 
 # bus, credits, verdicts, configuration, BIST and reset
 set core_inputs [get_ports {rst_n bc_valid bc_id bc_seq bc_dest bc_batch_valid bc_base bc_count bc_tdest vd_ready cfg_cg_force bist_start}]
@@ -49,9 +50,9 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # send stream: the NIC's 40% of the period and the top's wire
 set send_inputs [get_ports snd_tready]
 set send_outputs [get_ports {snd_tdata snd_tkeep snd_tdest snd_tlast snd_tvalid}]
-set_input_delay {*}$outside -max $send_outside $send_inputs
+set_input_delay {*}$outside -max $send_in_outside $send_inputs
 set_input_delay {*}$outside -min 0 $send_inputs
-set_output_delay {*}$outside -max $send_outside $send_outputs
+set_output_delay {*}$outside -max $send_out_outside $send_outputs
 set_output_delay {*}$outside -min 0 $send_outputs
 
 # scan and test, held to the core budget while functional
