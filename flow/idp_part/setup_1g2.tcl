@@ -5,10 +5,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 
 # GRID
-# At 1.0 um the VDD strap nearest each send buffer's pin edge runs past the buffer's
-# halo, so that the rows there are fed from both ends. At 1.08 um it stopped above
-# the buffer, and the row ends beside it hung 5.4 um from the next strap.
-set grid_halo 1.0
+# The core's VDD strap at x = 184.524 um ends 24 nm short of a 1.0 um halo round slice
+# 3's send buffer, and pdngen still stops it above the buffer, so the last 5.4 um of
+# those rows hang from the strap to the west. At 0.9 um it runs down past the buffer.
+set grid_halo 0.9
 
 # PINS
 set frozen_pins flow/idp_part/pins_release_1_3.tcl
