@@ -18,3 +18,9 @@ set frozen_pins flow/idp_top/pins_release_1_3.tcl
 # The scan enable tree reached 442 ps of slew at SS in sign-off, over the 320 ps limit,
 # on nets that both modes hold constant.
 set repair_scan_ports {scan_en test_mode}
+
+# SPARES
+# At an aim of 18.5 um a repair inverter in the feed channel stood 20.7 um from its
+# nearest group, since free rows count only at sample points 4 um apart. The aim is
+# the partition's.
+set spare_aim 17.0
