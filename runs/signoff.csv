@@ -56,18 +56,18 @@ idp_top_1g2,bench_one_owner_cycles,1024
 idp_top_1g2,bench_pass_cycles,266
 idp_top_1g2,bench_virus_end_ns,2120
 idp_top_1g2,bench_virus_start_ns,595
-idp_top_1g2,cell_area_um2,4872.71
+idp_top_1g2,cell_area_um2,4881.46
 idp_top_1g2,core_area_um2,162445
 idp_top_1g2,die_area_um2,162445
 idp_top_1g2,excepted_endpoints,2392
 idp_top_1g2,exceptions,14
-idp_top_1g2,hold_slack_ns,0.008719
+idp_top_1g2,hold_slack_ns,0.009933
 idp_top_1g2,max_delays_ns,3.5
 idp_top_1g2,one_owner_ns,852.992
 idp_top_1g2,pass_ns,221.578
 idp_top_1g2,period_ns,0.833
-idp_top_1g2,power_mw,442.197
-idp_top_1g2,setup_slack_ns,0.006803
+idp_top_1g2,power_mw,442.384
+idp_top_1g2,setup_slack_ns,0.01142
 idp_top_1g2,synth_cells,21811
 idp_top_1g2,timed_endpoints,27574
-idp_top_1g2,wire_length_um,630113
+idp_top_1g2,wire_length_um,630504
