@@ -199,17 +199,18 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
      - The top's worst path, staging SRAM to the credit compare, needs about
        112 ps, and SLVT on all of it gives about 90.
      - serious
-     - Clock tree first (LVT buffers, 473 to 332 ps of insertion), then
-       synthesis at 0.833 ns with SLVT. The SRAMs are clocked 8.9 and 15.1 ps
+     - Clock tree first (LVT buffers, 473 to 348 ps of insertion), then
+       synthesis at 0.833 ns with SLVT. The SRAMs are clocked 13.9 and 5.1 ps
        after the credit registers, not ahead of them.
-     - top sign-off setup +30.0 ps at SS on that path;
+     - top sign-off setup +11.4 ps at SS (``inv_tready``), the SRAM path
+       +10.8 ps on the router's extraction;
        ``make macro-clocks-idp_top_1g2``; ``runs/idp_1g2_layouts.rst``
    * - S3
      - Scaled by power, the top reaches 1.82% to 1.85% at its south-edge hot
        spots against a 1.8% share.
      - serious
      - Shares kept at 0.6% and 1.8%. The partition's grid halo beside the
-       macros is 1.0 um, and the top's M8 straps south of y = 150 um are
+       macros is 0.9 um, and the top's M8 straps south of y = 150 um are
        1.5 um wide; bumps and M9 unchanged.
      - IR maps before and after (``doc/ir.rst``); sign-off IR 0.49% and
        1.76%; ``make ir-sum``
@@ -225,6 +226,7 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
        partition's drain.
      - serious
      - The partition's budgets are set from the routed top, and the plan
-       records the split. The final top takes 542.5 ps at ``snd_tvalid``, over
-       the 533 ps budget; the budget is to be set again.
+       records the split. The send outputs' budget was set again to 560 ps
+       after a top took 542.5 ps at ``snd_tvalid``; the final top takes
+       488.8 ps there.
      - ``make port-split-idp_top_1g2``, partition sign-off, flat timing

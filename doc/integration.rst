@@ -378,9 +378,10 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz grade (``idp_top_1g2`` with ``idp_part_1g2`` inside) takes the 1.0 GHz
-grade's place in the chip without a change there. It is not released yet, and its
-hand-off views have not been gathered (``make GRADE=1g2 handoff``). Figures are from the
-sign-off runs and own scripts of ``runs/idp_1g2_layouts.rst``.
+grade's place in the chip without a change there. It is released in release 1.4, and
+its hand-off views come from ``make GRADE=1g2 handoff`` into ``build/handoff_1g2/``. It is not signed off:
+sign-off ends OPEN on the locked testbench's dedup run at 0.833 ns (the README). Figures
+are from the release 1.4 runs (``runs/release_1_4.rst``).
 
 What stays:
 
@@ -398,13 +399,13 @@ figure                            1.2 GHz grade                                 
 ``clk`` in ``func``               0.833 ns                                         1.0 ns
 port budgets, ID, send, inverse   375, 334, 417 ps                                 450, 400, 500 ps
 ``pclk`` to ``clk`` bound         1.5 ns                                           2 ns
-mean arrival of ``clk``           332, 247, 199 ps (SS, TT, FF)                    473, 340, 263 ps
-SLVT cells                        10.6% partition, 15.7% top                       none
-power, virus window (TT)          443.4 mW, 88.4 to 88.6 mW an instance            371.3 mW, 74.3 mW a partition
-leakage (TT)                      0.86 mW top cells, 1.10 mW a partition           0.78 mW top cells, 1.04 mW a partition
-static IR, virus window           1.57%/1.76% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
-IR, 1.25 x virus, worst instance  1.17% VDD, 1.30% VSS                             0.99% VDD, 1.09% VSS
-setup at SS, hold at FF           +30.0 ps, +8.4 ps top; +20.6, +8.0 ps partition  +55.2, +6.9 ps top; +34.5, +8.3 ps partition
+mean arrival of ``clk``           348, 260, 211 ps (SS, TT, FF)                    473, 340, 263 ps
+SLVT cells                        11.8% partition, 12.4% top                       none
+power, virus window (TT)          442.4 mW, 88.2 to 88.3 mW an instance            371.3 mW, 74.3 mW a partition
+leakage (TT)                      0.84 mW top cells, 1.10 mW a partition           0.78 mW top cells, 1.04 mW a partition
+static IR, virus window           1.56%/1.76% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
+IR, 1.25 x virus, worst instance  1.17% VDD, 1.29% VSS                             0.99% VDD, 1.09% VSS
+setup at SS, hold at FF           +11.4 ps, +9.9 ps top; +27.3, +9.0 ps partition  +55.2, +6.9 ps top; +34.5, +8.3 ps partition
 ================================  ===============================================  ============================================
 
 The grade's timing models, SDC and SPEF must be taken from its own hand-off, since its

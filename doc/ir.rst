@@ -292,10 +292,10 @@ map                                             layout                          
 ==============================================  ================================================  ==================
 ``images/ir/idp_part_1g2_vdd_before.png``,      first partition, grid halo 1.08 um                0.72% / 0.49%
 ``_vss_before``
-``images/ir/idp_part_1g2_vdd.png``, ``_vss``    final partition, grid halo 1.0 um                 0.47% / 0.49%
+``images/ir/idp_part_1g2_vdd.png``, ``_vss``    final partition, grid halo 0.9 um                 0.47% / 0.49%
 ``images/ir/idp_top_1g2_vdd_before.png``,       final top with release 1.3's grid                 1.60% / 1.81%
 ``_vss_before``
-``images/ir/idp_top_1g2_vdd.png``, ``_vss``     final top, M8 1.5 um wide south of y = 150 um     1.57% / 1.76%
+``images/ir/idp_top_1g2_vdd.png``, ``_vss``     final top, M8 1.5 um wide south of y = 150 um     1.56% / 1.76%
 ==============================================  ================================================  ==================
 
 Every top in the table has the released grade's pins. Two earlier tops, with pins
@@ -310,11 +310,12 @@ Hot spots of the grade
 | place                              | drop              | cause                                             | fix, or why none                     |
 +====================================+===================+===================================================+======================================+
 | partition, east end of slice 3's   | 5.06 mV VDD       | the VDD strap due at x = 184.524 um crosses the   | fixed: the grade's grid halo is      |
-| column by ``g_engine[3].u_send``:  | (0.72%), first    | send buffer's 1.08 um halo by 56 nm and stops     | 1.0 um, so the strap runs down past  |
-| ``clkbuf_leaf_125_clk`` (183.9,    | layout            | above the buffer. The last 5.4 um of those rows   | the buffer. Now 0.47% VDD, at the    |
-| 34.3)                              |                   | took VDD from the west only, and a leaf buffer of | send buffers' centres                |
-|                                    |                   | the LVT tree stood at their end (the same gap     |                                      |
-|                                    |                   | held 1.44 mV in release 1.3)                      |                                      |
+| column by ``g_engine[3].u_send``:  | (0.72%), first    | send buffer's 1.08 um halo by 56 nm and stops     | 0.9 um, so the strap runs down past  |
+| ``clkbuf_leaf_125_clk`` (183.9,    | layout; 6.47 mV   | above the buffer. At a 1.0 um halo it still       | the buffer (y = 2.4 to 90.5 um).     |
+| 34.3), later                       | (0.92%) with a    | stopped, 24 nm short of it. The last 5.4 um of    | Now 0.47% VDD, at the send buffers'  |
+| ``clkbuf_leaf_121_clk``            | 1.0 um halo       | those rows took VDD from the west only, and a     | centres                              |
+|                                    |                   | leaf buffer of the LVT tree stood at their end    |                                      |
+|                                    |                   | (the same gap held 1.44 mV in release 1.3)        |                                      |
 +------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
 | partition, send buffers' centres   | 3.43 mV VSS       | each register file's 3.6 mW of access and its     | none: within the 0.6% share          |
 | in all four slices (y = 19 um)     | (0.49%), 3.29 mV  | Liberty power enter at the middle of its M4 bars, |                                      |
@@ -324,8 +325,8 @@ Hot spots of the grade
 | ``g_bank[1]`` on VSS,              | (1.81%), 11.23 mV | 50 um away in the checkerboard, and each bank's   | straps south of y = 150 um are 1.5   |
 | ``g_bank[3]`` on VDD               | VDD (1.60%),      | current (2.4 mW of access) runs sideways on M8    | um wide, not 1.4, the widest that    |
 |                                    | before            | and along the thin M9 straps to it                | the 1.0 um spacing of wide M8 allows |
-|                                    |                   |                                                   | at their pitch. Now 12.35 mV VSS     |
-|                                    |                   |                                                   | (1.76%) and 10.97 mV VDD (1.57%).    |
+|                                    |                   |                                                   | at their pitch. Now 12.31 mV VSS     |
+|                                    |                   |                                                   | (1.76%) and 10.95 mV VDD (1.56%).    |
 |                                    |                   |                                                   | M9 and the bumps stay as the         |
 |                                    |                   |                                                   | abstract and the chip fix them       |
 +------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
@@ -337,9 +338,20 @@ Hot spots of the grade
 +------------------------------------+-------------------+---------------------------------------------------+--------------------------------------+
 
 The M8 change moves no cell and no strap, only the south straps' width, and the layout
-was built again from the grid stage with it. Timing after the work, in sign-off: setup +30.0 ps at SS and hold +8.4
-ps at FF, as before it. Flat timing gives +26.9 ps and +10.1 ps, and skew is 53.1 ps
-through the hierarchy and 35.5 ps in the worst partition at SS. Spreading the banks' clock
-buffers was not tried, since the banks' own drop binds.
+was built again from the grid stage with it. On that layout it brought VSS from 1.81%
+to 1.76% and VDD from 1.60% to 1.57%. The final layouts came after two more changes
+before placement (the partition's send budget and grid halo, the top's spare aim), so
+they are new placements on the same grid. One top in between read 1.61% VDD at a
+BUFx12f of the ingest data gate's tree, ``clkbuf_2_0__f__06385_`` (10.4, 172.0), in
+the 11 um of rows between the west edge and ``u_staging0``. The final top has no cell
+there above the banks' drop.
 
-At 1.25 times virus power, ``make ir-sum`` gives at most 1.17% VDD and 1.30% VSS at a partition instance (``u_part2`` and ``u_part3`` on VDD, ``u_part2`` on VSS), and 1.96% and 2.21% for the top alone, against 3%.
+Timing after the work, in sign-off on the final layouts: setup +27.3 ps in the
+partition and +11.4 ps at the top at SS, hold +9.0 and +9.9 ps at FF. Flat timing
+gives +4.0 ps and +10.1 ps, and skew is 47.3 ps through the hierarchy and 38.6 ps in
+the worst partition at SS. Spreading the banks' clock buffers was not tried, since the
+banks' own drop binds.
+
+At 1.25 times virus power, ``make ir-sum`` gives at most 1.17% VDD and 1.29% VSS at a
+partition instance (``u_part3`` on VDD, ``u_part0`` and ``u_part2`` on VSS), and 1.96%
+and 2.20% for the top alone, against 3%.

@@ -672,44 +672,45 @@ latest arrival that the top allows at the pin. On the grade's final top:
 ======================================  ===========  ==================  ==========  ======
 ports                                   direction    top's worst, ps     budget, ps  spare
 ======================================  ===========  ==================  ==========  ======
-``bc_*``                                in           479.8               500         20.2
-``cr_*``                                out          354.4               500         145.6
-``vd_valid vd_seq vd_result``           out          436.2               500         63.8
-``vd_ready``                            in           248.6               500         251.4
-``cfg_*``, ``bist_start``, ``rst_n``    in           435.7               500         64.3
-``bist_done bist_fail``                 out          364.1               500         135.9
-``snd_tready``                          in           445.3               533         87.7
-``snd_tvalid``                          out          542.5               533         -9.5
-``snd_tdata snd_tdest`` and the rest    out          507.1               533         25.9
+``bc_*``                                in           474.8               500         25.2
+``cr_*``                                out          381.8               500         118.2
+``vd_valid vd_seq vd_result``           out          455.7               500         44.3
+``vd_ready``                            in           278.0               500         222.0
+``cfg_*``, ``bist_start``, ``rst_n``    in           456.8               500         43.2
+``bist_done bist_fail``                 out          387.2               500         112.8
+``snd_tready``                          in           446.7               533         86.3
+``snd_tvalid``                          out          488.8               560         71.2
+``snd_tdata snd_tdest`` and the rest    out          521.4               560         38.6
 ======================================  ===========  ==================  ==========  ======
 
-We set the budgets from the grade's first routed top, whose worst figures were 488.0 ps
-for the core ports and 520.3 ps for the send stream, so 500 and 533 ps left 12 ps and
-13 ps to spare. The final top, with the released pins, takes 542.5 ps at ``snd_tvalid``,
-9.5 ps past the send budget. The partition's send outputs have +61.1 ps at SS in its
-sign-off, so both levels and flat timing still pass, but the send outputs' budget must
-be set again from this top, to 560 ps, in the next layout of the partition. At 1.0 GHz
-the same ports had 600 and 700 ps. The send stream's outputs bind: the partition's
-registers drive the top's ports through the spine, and the top keeps 334 ps of the
-cycle for the NIC.
+We first set the budgets from the grade's first routed top, whose worst figures were
+488.0 ps for the core ports and 520.3 ps for the send stream, so 500 and 533 ps left
+12 ps and 13 ps to spare. The next top, with the released pins, took 542.5 ps at
+``snd_tvalid``, 9.5 ps past the send budget, so the send outputs now have 560 ps
+outside. The send input keeps 533 ps, since the drain's grant needs the time inside.
+At 1.0 GHz the same ports had 600 and 700 ps. The send stream's outputs bind: the
+partition's registers drive the top's ports through the spine, and the top keeps 334
+ps of the cycle for the NIC.
 
 The ready paths cross both levels in one cycle. Their split at SS:
 
 ===================  ==========  =====================  ======================  ==================
 path                 outside     top                    partition               slack at SS
 ===================  ==========  =====================  ======================  ==================
-``snd*_tready``      334 ps      about 110 ps of route  270 ps inside           +37.3 ps inside
-``inv_tready``       417 ps      386 ps inside          none                    +86.5 ps at the top
+``snd*_tready``      334 ps      about 113 ps of route  270 ps inside           +27.7 ps inside
+``inv_tready``       417 ps      386 ps inside          none                    +13.2 ps at the top
 ===================  ==========  =====================  ======================  ==================
 
 Both slacks are on the router's extraction of the final layouts.
 
-For ``snd*_tready`` the top's route is the top's figure (445.3 ps) less the NIC's 334
+For ``snd*_tready`` the top's route is the top's figure (446.7 ps) less the NIC's 334
 ps, and the partition has 833 - 533 - 30 = 270 ps inside for the drain's grant, of
-which its path from ``snd_tready`` to ``u_drain.out_beat[113]`` leaves +37.3 ps.
-``inv_tready`` stays within the top, where its worst path ends at the enable of the
-inverse stream's output clock gate. On the first top it was the top's worst path
-(+18.2 ps in sign-off, ``runs/idp_1g2_layouts.rst``).
+which its path from ``snd_tready`` to ``u_drain.out_beat[113]`` leaves +27.7 ps.
+``inv_tready`` stays within the top, where it reaches the inverse stream's 289 output
+registers. It is the final top's worst path in sign-off (+11.4 ps, to
+``u_inverse.inv_tdata[13]``). In earlier tops it read between +10.5 and +86.5 ps on
+the router's extraction (``runs/idp_1g2_layouts.rst``): its slack follows where
+placement puts those registers against the ``inv_tready`` pin.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -721,20 +722,23 @@ sets, so that the 1.0 GHz grade rebuilds as released:
 
 * Synthesis at 0.833 ns with RVT, LVT and SLVT cells, and repair with all three. SLVT
   is about 15% faster than LVT at SS and leaks about six times as much, and synthesis
-  and repair take it only where a path needs it. The layouts hold 10.6% SLVT cells in
-  the partition and 15.7% at the top, against the limit of 32% (``make vt-share``).
+  and repair take it only where a path needs it. The layouts hold 11.8% SLVT cells in
+  the partition and 12.4% at the top, against the limit of 32% (``make vt-share``).
 * Clock trees of LVT buffers. The mean clock arrival at SS in sign-off falls from 209
-  to 164 ps in the partition and from 473 to 332 ps at the top, and with it the part of
+  to 163 ps in the partition and from 473 to 348 ps at the top, and with it the part of
   every path's clock that the 5% derates charge.
 * The staging SRAMs, send buffers and dedup tables stay on the register tree. With the
-  LVT tree the staging SRAMs are clocked 8.9 and 15.1 ps after the credit registers
-  that their read data feeds, and the send buffers up to 7.2 ps after the drain's
+  LVT tree the staging SRAMs are clocked 13.9 and 5.1 ps after the credit registers
+  that their read data feeds, and the send buffers up to 8.0 ps after the drain's
   (``make macro-clocks-LEVEL``), against 6.2 to 6.7 ps at the top of release 1.3 by the
   same measure. Moving the partition's macros one buffer up the tree spread its
   arrivals to 100 ps (``runs/idp_1g2_layouts.rst``), so none is moved, and the SRAMs
   are not clocked ahead of their registers.
-* The partition's grid stops its M5 straps 1.0 um from a macro, not 1.08 um, so that
-  the VDD strap beside each send buffer reaches the rows below (``doc/ir.rst``).
+* The partition's grid stops its M5 straps 0.9 um from a macro, not 1.08 um, so that
+  the VDD strap beside slice 3's send buffer reaches the rows below it (``doc/ir.rst``).
+  At 1.0 um pdngen still left that strap out.
+* The top's spare groups are placed at an aim of 17.0 um, the partition's, not 18.5 um,
+  since a repair inverter in the feed channel ended 20.7 um from its group.
 * Both levels place the released grade's signal pins as they are
   (``flow/idp_part/pins_release_1_3.tcl`` and ``flow/idp_top/pins_release_1_3.tcl``,
   written by ``make freeze-pins``). The pin placer follows the netlist, and the
@@ -742,10 +746,12 @@ sets, so that the 1.0 GHz grade rebuilds as released:
 * The top's repair leaves ``scan_en`` and ``test_mode`` free, as the partition's does,
   so that it sizes the scan enable tree for slew.
 
-The top's grid is the 1.0 GHz grade's. Wider M8 straps at a new pitch cut the worst
-VSS drop but moved the ends of the M9 straps beside the notch, which are the abstract's
-supply pins, so they were taken out again (``runs/idp_1g2_layouts.rst``). Placement,
-the floorplans, scan, spares and the ECO stage are those of the 1.0 GHz grade. We added no fence for the scatter's credit logic or the drain, since the first
+The top's grid is the 1.0 GHz grade's but for its M8 straps south of y = 150 um, which
+are 1.5 um wide about the same centres. Wider M8 straps at a new pitch cut the worst
+VSS drop further but moved the ends of the M9 straps beside the notch, which are the
+abstract's supply pins, so they were taken out again (``runs/idp_1g2_layouts.rst``).
+Placement, the floorplans, scan, the spare mix and the ECO stage are those of the
+1.0 GHz grade. We added no fence for the scatter's credit logic or the drain, since the first
 placement met setup at both levels and gave no path to judge one by.
 
 Drop-in

@@ -77,10 +77,11 @@ stops it above the buffer, and the last 5.4 um of those rows took VDD from the w
 alone. Release 1.3 had the same gap (``doc/ir.rst``, 1.44 mV there) but no large clock
 buffer at its end. In the grade a leaf buffer of the LVT tree stood on it.
 
-The grade's grid takes a halo of 1.0 um beside the macros (``grid_halo``), so that strap
-runs past the buffer. The placement keep-out stays at 1.08 um. The VSS strap beside it
-still stops, as its drop was not the worst. After the fix the worst points are the
-send buffers' centres again:
+The grade's grid took a halo of 1.0 um beside the macros (``grid_halo``), meant to let
+that strap run past the buffer. The placement keep-out stays at 1.08 um. After this
+change the worst points were the send buffers' centres again. The strap had not come
+back, though: pdngen still stopped it above the buffer, and the new placement simply
+left no large clock buffer at that row end (see Send budget and grid halo, below).
 
 ==========================  ==============  ==============
 figure (partition)          halo 1.08 um    halo 1.0 um
@@ -156,11 +157,11 @@ allows at the 5.0 um pitch of a pair. No strap, M9 end or via moves, and the dro
 check still passes. On the same cells the drop fell to 12.35 mV VSS (1.76%) and
 10.97 mV VDD (1.57%), and the south rows from 9.96 to 9.68 mV VSS.
 
-Final layouts
--------------
+Layouts of commit ec04ad7
+-------------------------
 
 ======================================  ==============  ===================  ==============
-figure                                  partition       top, release 1.3's   top, final
+figure                                  partition       top, release 1.3's   top
                                                         grid
 ======================================  ==============  ===================  ==============
 setup at the ECO stage, SS              +22.4 ps        +26.7 ps             +26.9 ps
@@ -176,8 +177,9 @@ cell area, um2                          4,890.1         4,822.3              4,8
 utilization                             51.9%           51.1%                51.1%
 ======================================  ==============  ===================  ==============
 
-Both final sign-off runs end OPEN, with only the items of the dedup run in
-``tb/pending`` and, at the top, ``levels`` for the partition's OPEN. Our own scripts passed on the final layouts (``make GRADE=1g2 ...``):
+Both sign-off runs of that commit ended OPEN, with only the items of the dedup run in
+``tb/pending`` and, at the top, ``levels`` for the partition's OPEN. Our own scripts
+passed on those layouts (``make GRADE=1g2 ...``):
 routed targets of both levels, SLVT shares, spare tables, scan shift through all 8 and 40
 chains, the four-state check, BIST on both netlists with the fault list, the bench's
 dedup run on the netlists at 1.0 ns, flat timing in both modes (setup +26.9 ps, hold
@@ -186,11 +188,86 @@ the virus check and power at 0.833 ns (442.4 mW), ``make ir-sum`` (1.17% VDD and
 1.30% VSS at the worst instance at 1.25 times), notch access, and the drop-in check
 with its planted case.
 
-The final top takes 542.5 ps of the cycle at ``snd_tvalid``, 9.5 ps past the
-partition's 533 ps send budget, which the first top had left 13 ps inside (the plan,
-Partition budgets). The partition's send outputs keep +61.1 ps at SS, so flat timing
-passes. The send outputs' budget is to be set to 560 ps in the next partition layout.
+That top took 542.5 ps of the cycle at ``snd_tvalid``, 9.5 ps past the partition's
+533 ps send budget, which the first top had left 13 ps inside (the plan, Partition
+budgets). The partition's send outputs kept +61.1 ps at SS, so flat timing passed.
+
+Send budget and grid halo, again
+--------------------------------
+
+The partition's send outputs now have 560 ps outside, set from that top, and the send
+input keeps 533 ps. The partition was laid out again with it (synthesis too, since its
+stamp holds the constraints: 27,244 cells, not 26,886). Its sign-off then failed IR::
+
+    FAIL  ir           1 of 2 items passed, 831 s
+            fail drop/VDD: 0.92386 % (at most 0.6), 6.47 mV at clkbuf_leaf_121_clk (183.924, 34.29)
+
+It is the first layout's hot spot, at the east end of slice 3's logic column. The drop
+rose along the VDD rail at y = 34.29 um from 4.8 mV at x = 182.0 um to 6.5 mV at the
+row's end, where a BUFx12f leaf buffer stood. ``grid.def`` showed the core's VDD M5
+strap at x = 184.524 um running from y = 36.967 um up, so it still stopped above the
+send buffer with the 1.0 um halo. Its edge comes 24 nm short of that halo, and pdngen
+leaves it out all the same. The halo of 1.0 um had therefore never brought the strap
+back: the earlier layout read 0.47% only because its placement left no large clock
+buffer at that row end. With a halo of 0.9 um the strap runs from y = 2.4 to 90.5 um,
+and the row end is fed from both sides.
+
+The top was then laid out again on the new partition. Its spare table failed::
+
+    SPARES: fault: a cell at (318.8, 11.2) lies 20.7 um from the nearest group with inv, nand2, ... over the reach of 20.0 um
+
+The cell is ``rebuffer8876``, a repair inverter in the feed channel under ``u_part3``.
+Spare groups are placed after global placement, where empty rows count only at sample
+points 4 um apart along every eighth row, so a cell that repair puts between them can
+land a few um past the aim of 18.5 um. The grade's top now takes the partition's aim,
+17.0 um: 130 groups in place of 99 (172.5 um2, not 131.4), and the farthest cell is
+17.6 um from a group. The 1.0 GHz grade keeps its 18.5 um, as released.
+
+Each of these changes comes before placement, so every layout below is a new
+placement. Figures from sign-off and the own scripts:
+
+======================================  ==============  ===================  ==============
+figure                                  commit ec04ad7  send 560 ps,         final
+                                                        between
+======================================  ==============  ===================  ==============
+partition setup, SS                     +20.6 ps        +14.6 ps             +27.3 ps
+partition hold, FF                      +8.0 ps         +8.6 ps              +9.0 ps
+partition IR, VDD / VSS                 0.47% / 0.49%   0.92% / under 0.6%   0.47% / 0.49%
+partition SLVT                          10.6%           not counted          11.8%
+top setup, SS                           +30.0 ps        +6.8 ps (spares at   +11.4 ps
+                                                        18.5 um)
+top hold, FF                            +8.4 ps         +8.7 ps              +9.9 ps
+top worst setup path                    ``u_staging1``  ``inv_tready`` to    ``inv_tready`` to
+                                        to the credit   ``inv_tkeep[31]``    ``inv_tdata[13]``
+                                        compare
+top IR, VDD / VSS                       1.57% / 1.76%   1.61% / 1.76%        1.56% / 1.76%
+top SLVT                                15.7%           12.1%                12.4%
+mean clock at the top's port            332 ps          382.6 ps             348.4 ps
+registers, SS
+flat timing, setup / hold               +26.9 / +10.1   +5.2 / +10.1 ps      +4.0 / +10.1 ps
+                                        ps
+skew, hierarchy / partition, SS         53.1 / 35.5 ps  not run              47.3 / 38.6 ps
+power at virus, top with partitions     443.4 mW        442.2 mW             442.4 mW
+``snd_tvalid``, top's part of cycle     542.5 ps        484.9 ps             488.8 ps
+======================================  ==============  ===================  ==============
+
+The middle column holds the partition with the 1.0 um halo, and the top that was built
+on the final partition (halo 0.9 um) with spares at 18.5 um. That top's VDD drop moved to ``clkbuf_2_0__f__06385_``
+(10.4, 172.0), a BUFx12f of the ingest data gate's tree in the 11 um of rows between the
+west edge and ``u_staging0``, where the drop rose from about 5 to 11.2 mV within 8 um.
+In the final top that buffer stands elsewhere and the worst VDD point is
+``g_bank[3]`` again.
+
+The top's setup now rests on ``inv_tready``, which reaches the inverse stream's 289
+output registers within the cycle. Its slack follows placement: +86.5 ps on the router's
+extraction in the ec04ad7 top, +10.5 ps in the middle one and +13.2 ps in the final
+one, with the same tree and constraints. The staging SRAM path left +10.8 ps in the
+final top. We did not try to hold the output registers near the pin, since the path
+meets its budget and a fence would move the whole south-west quadrant.
+
+With the final layouts ``make macro-clocks-idp_top_1g2`` gives the staging SRAMs
+clocked 13.9 and 5.1 ps after the credit registers, and the partition's send buffers
+4.2 to 8.0 ps after the drain's registers. Neither SRAM is ahead of its registers.
 
 Not done: the credit logic and the drain were not fenced, since no path asked for it,
-and the banks' clock buffers were not spread, since the banks' own drop binds. The
-grade's hand-off views and the release runs were not made.
+and the banks' clock buffers were not spread, since the banks' own drop binds.

@@ -49,4 +49,8 @@ record                                        stage reached       WNS     TNS   
 ``idp_1g2_layouts.rst`` (top, first)          ECO, extracted      +17.9   0      +11.1  2 edges   0    4,855
 ``idp_1g2_layouts.rst`` (top, M8 only)        sign-off            +18.2   0      +6.3   2 edges   0    4,713
 ``idp_1g2_layouts.rst`` (top, final)          sign-off            +19.5   0      +6.7   2 edges   0    4,779
+``idp_1g2_layouts.rst`` (part, send 560 ps)   sign-off            +14.6   0      +8.6   2 edges   0    4,929
+``idp_1g2_layouts.rst`` (part, halo 0.9 um)   sign-off            +27.3   0      +9.0   2 edges   0    4,930
+``idp_1g2_layouts.rst`` (top, spares 18.5)    sign-off            +6.8    0      +8.7   2 edges   0    4,873
+``idp_1g2_layouts.rst`` (top, spares 17.0)    sign-off            +11.4   0      +9.9   2 edges   0    4,882
 ============================================  ==================  ======  =====  =====  ========  ===  =========
