@@ -53,4 +53,6 @@ record                                        stage reached       WNS     TNS   
 ``idp_1g2_layouts.rst`` (part, halo 0.9 um)   sign-off            +27.3   0      +9.0   2 edges   0    4,930
 ``idp_1g2_layouts.rst`` (top, spares 18.5)    sign-off            +6.8    0      +8.7   2 edges   0    4,873
 ``idp_1g2_layouts.rst`` (top, spares 17.0)    sign-off            +11.4   0      +9.9   2 edges   0    4,882
+``release_1_4.rst`` (1.2 GHz partition)       release (fails)     +27.3   0      +9.0   2 edges   0    4,930
+``release_1_4.rst`` (1.2 GHz top)             release (fails)     +11.4   0      +9.9   2 edges   0    4,882
 ============================================  ==================  ======  =====  =====  ========  ===  =========

@@ -13,69 +13,74 @@ register files in all.
 
 ## Status
 
-Release 1.3 is commit 55d2a8b (`runs/release_1_3.rst`): release 1.2's layout with a
-metal-only ECO of the top for revision 0x1D90_0002 of the register block. In a clean
-clone beside the locked limits, `make signoff` rebuilt release 1.2's layouts byte for byte
-from an empty build folder, made the ECO on them, and passed with every own script and
-planted case. `signoff run --release` gave SIGNOFF PASS at both levels, with `record`
-comparing the rebuilt layouts with `runs/signoff.csv` and `frozen` holding the top to
-release 1.2's. `make handoff` passed every check. Release 1.2 is commit 1570036
+Release 1.4 is commit 3bb998e (`runs/release_1_4.rst`). It holds two grades of the
+same design (revision 0x1D90_0002): the 1.0 GHz grade, release 1.3's layouts rebuilt
+byte for byte, and a 1.2 GHz grade (`idp_part_1g2`, `idp_top_1g2`, the plan, Speed
+grade 1.2 GHz) laid out again at 0.833 ns on the same outlines, pins and bumps, so that
+a chip takes either in the same place (`make dropin`). In a clean clone beside the
+locked limits, from an empty build folder, `make signoff` passed with every own script
+and planted case and `signoff run --release` gave SIGNOFF PASS at both levels of the
+1.0 GHz grade. `make signoff-1g2` passed all 17 of its steps, and `make handoff` and
+`make GRADE=1g2 handoff` passed every check.
+
+**The 1.2 GHz grade is not signed off.** Its sign-off ends OPEN at both levels, and
+`--release` FAILs, on one cause: the locked testbench's dedup run stops at a 0.833 ns
+clock with "the traffic ended before the last write" (its COUNT_CLEAR sweep runs fixed
+traffic under APB writes spaced in `pclk` edges), so its bench and gate runs fail, and
+coverage and mutants, which need every run to pass, cannot run (`tb/pending`). The same
+run passes at 1.0 ns on the same RTL. The testbench is locked for this release, and the
+grade needs a bench that runs traffic until the last write. Every other sign-off check
+and every own script passes on the grade.
+
+Release 1.3 is commit 55d2a8b (`runs/release_1_3.rst`), release 1.2 commit 1570036
 (`runs/release_1_2.rst`), release 1.1 commit 4aae94b (`runs/release_1_1.rst`) and
-release 1.0 commit b6d78b4 (`runs/release_1.rst`). The current scripts still rebuild
-release 1.3's layouts byte for byte (partition `finish.def` dd0f840c0b1b, top
-`finish.def` 7372a7c861b3 and `metal_eco.def` 96ed2312eb0a).
+release 1.0 commit b6d78b4 (`runs/release_1.rst`).
 
 ### Speed grade 1.2 GHz
 
-The 1.2 GHz grade (`make GRADE=1g2 ...`, levels `idp_part_1g2` and `idp_top_1g2`, the plan,
-Speed grade 1.2 GHz) lays out the same RTL again at 0.833 ns on the 1.0 GHz grade's
-outlines, pins and bumps. It is not released yet: release 1.4 has not been run. Both
-levels meet setup and hold at 0.833 ns in sign-off, in flat timing and within the skew
-and IR limits, and the top drops into release 1.3's place (`make dropin`). Sign-off ends
-OPEN, not PASS, at both levels, on one cause: the locked testbench's dedup run stops at a
-0.833 ns clock with "the traffic ended before the last write" (its COUNT_CLEAR sweep runs
-fixed traffic under APB writes spaced in `pclk` edges), so its bench and gate runs fail,
-and coverage and mutants, which need every run to pass, cannot run (`tb/pending`). The
-same run passes at 1.0 ns on the same RTL. At the top, `levels` is OPEN for the same
-reason at the partition. The figures are from the sign-off runs and own scripts on the
-layouts of commit ec04ad7 (`runs/idp_1g2_layouts.rst`).
+The figures are from the release 1.4 runs in the clean clone (`make signoff-1g2`, at
+commit 3bb998e's scripts). Figures that rest on the SRAMs' typical-only views (macro
+timing and power, and so IR) are estimates.
 
 | target | limit | 1.2 GHz grade | 1.0 GHz grade (release 1.3) |
 |---|---|---|---|
-| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +20.6 ps partition, +30.0 ps top | +34.5 ps, +55.2 ps |
-| hold at FF, 10 ps uncertainty | met | +8.0 ps partition, +8.4 ps top | +8.3 ps, +6.9 ps |
-| flat timing across the hierarchy, both modes, SS and FF | met | func setup +26.9 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
-| clock skew within a partition | 80 ps | 35.5 ps at SS (69.3 ps with derates) | 46.0 ps (93.7 ps) |
-| clock skew through the hierarchy | 100 ps | 53.1 ps at SS (87.5 ps with derates) | 61.3 ps (109.0 ps) |
+| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +27.3 ps partition, +11.4 ps top | +34.5 ps, +55.2 ps |
+| hold at FF, 10 ps uncertainty | met | +9.0 ps partition, +9.9 ps top | +8.3 ps, +6.9 ps |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +4.0 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
+| clock skew within a partition | 80 ps | 38.6 ps at SS (73.5 ps with derates) | 46.0 ps (93.7 ps) |
+| clock skew through the hierarchy | 100 ps | 47.3 ps at SS (82.4 ps with derates) | 61.3 ps (109.0 ps) |
 | `pass_cycles`, `pass_ns` | 300, 250 ns | 266, 221.6 ns | 266 |
 | `one_owner_cycles`, `one_owner_ns` | 1,040, 866.7 ns | 1,024, 853.0 ns | 1,024 |
-| SLVT share | 32% | 10.6% partition, 15.7% top | 0% |
+| SLVT share | 32% | 11.8% partition, 12.4% top | 0% |
 | port budgets outside (ID, send, inverse) | 45%, 40%, 50% | 375, 334, 417 ps | 450, 400, 500 ps |
-| partition utilization | 52% | 51.9% routed | 52.1% |
-| static IR, top, at virus power | 1.8% (1.6%) | 1.57% VDD, 1.76% VSS | 1.34%, 1.52% |
-| static IR, partition, at virus power | 0.6% (0.8%) | 0.47% VDD, 0.49% VSS (88.7 mW) | 0.39%, 0.41% |
-| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.30% VSS at the worst instance; top alone 1.96%, 2.21% | 0.99%, 1.09% |
-| power at virus, top with its partitions | | 443.4 mW (88.7 mW a partition) | 371.3 mW |
+| partition utilization | 52% | 52.1% routed, 51.7% without spares | 52.1% |
+| static IR, top, at virus power | 1.8% (1.6%) | 1.56% VDD, 1.76% VSS | 1.34%, 1.52% |
+| static IR, partition, at virus power | 0.6% (0.8%) | 0.47% VDD, 0.49% VSS (88.4 mW) | 0.39%, 0.41% |
+| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.29% VSS at the worst instance; top alone 1.96%, 2.20% | 0.99%, 1.09% |
+| power at virus, top with its partitions | | 442.4 mW (88.4 mW a partition) | 371.3 mW |
 | drop-in: outline, notch, pins, bumps | release 1.3's | equal (`make dropin`), notch access routed | |
 | DRC, LVS, routing | clean | 0 violations at both levels | 0 |
 | scan shift, four-state, BIST on the final netlists | pass | pass | pass |
+| spare cells within 20 um | 20 um | 19.1 um partition, 17.6 um top | 18.8 um, 19.1 um |
+| hand-off SDC and models | 1 ps, 2 ps | SDC within 1 ps of sign-off; models at most 0.21 ps optimistic partition, 1.09 ps top (SS) | 0.01 ps, 0.82 ps |
 | bench, coverage, mutants | pass | OPEN: the dedup run at 0.833 ns, `tb/pending` | pass |
 
 Open in the grade, besides the bench:
 
-- The routed top takes 542.5 ps of the cycle at `snd_tvalid`, 9.5 ps more than the
-  partition's 533 ps send budget (`make port-split-idp_top_1g2`). The partition's send
-  outputs have +61.1 ps at SS, so flat timing passes, but the budget must be set again
-  from this top (the plan, Partition budgets).
+- The top's setup rests on `inv_tready`, which reaches the inverse stream's 289 output
+  registers in the cycle (+11.4 ps in sign-off, +4.0 ps in flat timing). Its slack has
+  moved between +10.5 and +86.5 ps with placement alone (`runs/idp_1g2_layouts.rst`).
 - The top's IR hot spots at the inverse banks and south rows stay where release 1.3 left
-  them. With release 1.3's grid the top read 1.81% VSS, over its 1.8% share, and M8
-  straps widened to 1.5 um in the south brought it to 1.76%. M8 can grow no more at its
-  pitch, and a new pitch moved the M9 straps' ends, which the drop-in check refuses. The
-  banks' clock buffers were not spread (`doc/ir.rst`, Speed grade 1.2 GHz).
-- The staging SRAMs are clocked 8.9 and 15.1 ps after the credit registers that their
+  them. M8 straps widened to 1.5 um in the south keep the top within its 1.8% share
+  (1.76% VSS). M8 can grow no more at its pitch, and a new pitch moved the M9 straps'
+  ends, which the drop-in check refuses. The banks' clock buffers were not spread
+  (`doc/ir.rst`, Speed grade 1.2 GHz).
+- The staging SRAMs are clocked 13.9 and 5.1 ps after the credit registers that their
   read data feeds, not ahead of them; moving macros up the tree spread the partition's
   arrivals to 100 ps (`runs/idp_1g2_layouts.rst`).
-- The grade's hand-off (`make GRADE=1g2 handoff`) and release runs were not made.
+- The top's spare groups (130, at an aim of 17.0 um) take 172.5 um2, 3.5% of its cell
+  area, against the 1 to 2% aimed at.
+- The credit logic and the drain were not fenced.
 
 Changed in release 1.3 since 1.2:
 
@@ -97,7 +102,8 @@ Changed in release 1.3 since 1.2:
 - `make spare-table` names the spares that the ECO took and counts only the free ones.
 
 The figures below are from the release 1.3 run in the clean clone (`make signoff`, the
-release runs and `make handoff` at commit 55d2a8b). `signoff/pending` has no row. Figures
+release runs and `make handoff` at commit 55d2a8b). Release 1.4 rebuilt the same layouts
+byte for byte, and `record` found its figures equal to them. `signoff/pending` has no row. Figures
 that rest on the SRAMs' typical-only views (macro timing and power, and so IR) are
 estimates.
 
