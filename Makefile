@@ -103,7 +103,11 @@ synth-%: $(BUILD)/%/synth.v
 # The ECO stage has procs of its own in the library. A list BLOCK_STAGE_INPUTS adds further
 # inputs of one stage.
 stage_library = $(if $(filter eco,$(1)),flow/lib/eco.tcl)
-stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) $($(1)_FLOW)/setup.tcl $(wildcard $($(1)_FLOW)/setup_$(GRADE).tcl) $($(1)_FLOW)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS)
+stage_inputs = $(2) $(addprefix flow/lib/,stage.tcl design.tcl checks.tcl scan.tcl spares.tcl) $(call stage_library,$(3)) $(ROUTER_HOOKS) $($(1)_FLOW)/setup.tcl $(wildcard $($(1)_FLOW)/setup_$(GRADE).tcl) $($(1)_FLOW)/$(3).tcl $($(1)_MODE_SDC) $($(1)_MACRO_LEF) $($(1)_MACRO_LIB) $($(1)_$(3)_INPUTS) $(call grade_script,$(1),$(3))
+
+# A speed grade's own script of a stage, where it has one, runs in place of the block's.
+grade_script = $(if $(GRADE),$(wildcard $($(1)_FLOW)/$(2)_$(GRADE).tcl))
+stage_script = $(or $(call grade_script,$(1),$(2)),$($(1)_FLOW)/$(2).tcl)
 
 # Stages behind the clock tree read the SDC with the tree built and time both corners.
 tree_env = $(if $(filter $(2),$($(1)_TREE_STAGES)),CLOCK_TREE_BUILT=1 LIBERTY_FAST="$(LIB_FAST)")
@@ -115,7 +119,7 @@ $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): $(2)"
 	@$$(call logged,$(1),$(2),$$(call block_env,$(1)) LIBERTY="$$(LIB_SLOW)" DONT_USE="$$(DONT_USE)" \
-	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=$($(1)_FLOW)/$(2).tcl $$(RUN_ROUTER) flow/lib/stage.tcl)
+	  $$(call tree_env,$(1),$(2)) STAGE=$(2) STAGE_INPUT=$(3) STAGE_SCRIPT=$$(call stage_script,$(1),$(2)) $$(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h -E '^(OUTLINE|CELLS|SCAN|CLOCKS|TIMING|ROUTING|ECO):' $(BUILD)/$(1)/logs/$(2).log || true
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -289,12 +293,14 @@ case-vt_share_slvt: $(BUILD)/$(PART)/finish.odb
 	  $(RUN_ROUTER) flow/lib/stage.tcl
 
 # Clock arrival at each of the partition's macros against that at the register that ends
-# its worst read path.
-macro-clocks-$(PART): $(BUILD)/$(PART)/$(PART).spef scripts/macro_clocks.tcl
+# its worst read path. A speed grade clocks every macro ahead of those registers, and the
+# check fails on a lag.
+MACRO_LEAD_FLOOR ?= $(if $(GRADE),0)
+macro-clocks-$(PART): $(BUILD)/$(PART)/$(PART).spef scripts/macro_clocks.tcl flow/lib/clock.tcl
 	@$(call logged,$(PART),macro_clocks,$(call block_env,$(PART)) LIBERTY="$(LIB_SLOW)" LIBERTY_FAST="$(LIB_FAST)" \
 	  DONT_USE="$(DONT_USE)" CLOCK_TREE_BUILT=1 STAGE=macro_clocks STAGE_INPUT=$(PART_FINAL).odb \
 	  STAGE_SCRIPT=scripts/macro_clocks.tcl SPEF_FILE=$< SAVE_STAGE=0 MACRO_MASTERS="$($(PART)_MACROS)" \
-	  $(RUN_ROUTER) flow/lib/stage.tcl)
+	  MACRO_LEAD_FLOOR="$(MACRO_LEAD_FLOOR)" $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h '^MACROS:' $(BUILD)/$(PART)/logs/macro_clocks.log
 
 .PHONY: macro-clocks-$(PART)
@@ -379,7 +385,7 @@ OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco
 # A speed grade runs the own scripts on its layouts, with the drop-in check against the
 # 1.0 GHz top. The other cases plant their faults in the 1.0 GHz grade's layouts.
 include scripts/dropin.mk
-GRADE_CHECKS := dropin case-dropin_pin_moved
+GRADE_CHECKS := dropin case-dropin_pin_moved macro-clocks-$(PART) macro-clocks-$(TOP) case-macro_clock_lag
 
 ifeq ($(GRADE),)
 signoff:

@@ -1,35 +1,48 @@
+source [file join [file dirname [info script]] .. flow lib clock.tcl]
+
 # PARASITICS
 read_spef $::env(SPEF_FILE)
 
 # MACRO CLOCK LEAD
-# For each macro of the level, the clock's late arrival at its clock pin against that at
-# the register which ends its worst read path, at the slow corner. A positive lead means
-# that the macro is clocked earlier than the register that its read data feeds.
+# For each read clock pin of the level's macros, the clock's late arrival there against
+# that at the register which ends its worst read path, at the slow corner, from
+# macro_clock_lead. A positive lead means that the macro is clocked earlier than the
+# register that its read data feeds. The worst read path is given too, since a table's
+# ends at its own write data. With a floor set, a lead below it fails the check.
 set masters [env_list MACRO_MASTERS]
-set rows {}
+set floor [env_list MACRO_LEAD_FLOOR]
+set rows 0
+set lagging {}
 foreach master $masters {
   foreach inst [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
-    set ends [find_timing_paths -from $inst -path_delay max -group_path_count 1 -scenes slow]
-    if {![llength $ends]} {
-      error "MACROS: no timed path leaves [get_full_name $inst]"
+    set name [get_full_name $inst]
+    foreach {clock_pin data_pins} {clk addr_in* rclk raddr_in*} {
+      if {![llength [get_pins -quiet $name/$clock_pin]]} continue
+      set worst [find_timing_paths -from [get_pins $name/$clock_pin] -path_delay max -group_path_count 1 -scenes slow]
+      if {![llength $worst]} {
+        error "MACROS: no timed path leaves $name/$clock_pin"
+      }
+      set worst [lindex $worst 0]
+      set lead [macro_clock_lead $name $clock_pin $data_pins -scenes slow]
+      if {![llength $lead]} {
+        error "MACROS: no register takes the read data of $name/$clock_pin"
+      }
+      lassign $lead lead register
+      puts [format "MACROS: %s/%s %s worst read %.1f ps to %s, lead %.1f ps over %s" $name $clock_pin $master \
+        [sta::time_sta_ui [$worst slack]] [get_full_name [[$worst vertex] pin]] $lead $register]
+      incr rows
+      if {$floor ne "" && $lead < $floor} {
+        lappend lagging $name/$clock_pin
+      }
     }
-    set end [lindex $ends 0]
-    # The macro's own clock arrival is that of the checks at its inputs.
-    set inputs [find_timing_paths -to $inst -path_delay max -group_path_count 1 -scenes slow]
-    if {![llength $inputs]} {
-      error "MACROS: no timed path reaches [get_full_name $inst]"
-    }
-    set launch [sta::time_sta_ui [[lindex $inputs 0] target_clk_delay]]
-    set capture [sta::time_sta_ui [$end target_clk_delay]]
-    lappend rows [list [get_full_name $inst] $master [sta::time_sta_ui [$end slack]] $launch $capture \
-      [get_full_name [[$end vertex] pin]]]
   }
 }
-if {![llength $rows]} {
+if {!$rows} {
   error "MACROS: none of $masters is placed"
 }
-foreach row $rows {
-  lassign $row name master slack launch capture endpoint
-  puts [format "MACROS: %s %s slack %.1f, clock at the macro %.1f, at %s %.1f, lead %.1f ps" $name $master \
-    $slack $launch $endpoint $capture [expr {$capture - $launch}]]
+if {$floor ne ""} {
+  if {[llength $lagging]} {
+    error "MACROS: fail, [llength $lagging] of $rows clock pins lead by less than $floor ps: [join $lagging {, }]"
+  }
+  puts "MACROS: pass, all $rows clock pins lead by $floor ps or more"
 }

@@ -22,3 +22,5 @@ $(BUILD)/$(PART)/route.odb $(BUILD)/$(PART)/eco.odb: private THREADS := 8
 
 # A speed grade places the released partition's pins.
 $(PART)_floorplan_INPUTS := $(if $(GRADE),flow/idp_part/pins_release_1_3.tcl)
+# A speed grade clocks the macros ahead of their read registers.
+$(PART)_clock_tree_INPUTS := $(if $(GRADE),flow/lib/clock.tcl)

@@ -49,6 +49,8 @@ endif
 
 # A speed grade places the released top's pins.
 $(TOP)_pins_INPUTS := $(if $(GRADE),flow/idp_top/pins_release_1_3.tcl)
+# A speed grade clocks the macros ahead of their read registers.
+$(TOP)_clock_tree_INPUTS := $(if $(GRADE),flow/lib/clock.tcl)
 
 # The partitions are hardened blocks: the top reads their abstract and the timing models
 # written from the hand-off extraction, which times the vias as sign-off does.
@@ -111,11 +113,19 @@ timing-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef flow/idp_top/timing.tcl
 	@grep -h -E '^(TIMING|CLOCKS)' $(BUILD)/$(TOP)/logs/timing.log
 
 # Clock arrival at each macro against that at the register that ends its worst read path.
-macro-clocks-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef scripts/macro_clocks.tcl
+macro-clocks-$(TOP): $(BUILD)/$(TOP)/$(TOP).spef scripts/macro_clocks.tcl flow/lib/clock.tcl
 	@$(call logged,$(TOP),macro_clocks,$(top_env) LIBERTY_FAST="$(LIB_FAST)" CLOCK_TREE_BUILT=1 STAGE=macro_clocks \
 	  STAGE_INPUT=$(TOP_FINAL).odb STAGE_SCRIPT=scripts/macro_clocks.tcl SPEF_FILE=$< SAVE_STAGE=0 \
-	  MACRO_MASTERS="$($(TOP)_MACROS)" $(RUN_ROUTER) flow/lib/stage.tcl)
+	  MACRO_MASTERS="$($(TOP)_MACROS)" MACRO_LEAD_FLOOR="$(MACRO_LEAD_FLOOR)" $(RUN_ROUTER) flow/lib/stage.tcl)
 	@grep -h '^MACROS:' $(BUILD)/$(TOP)/logs/macro_clocks.log
+
+# The 1.0 GHz grade's top, whose staging SRAMs are clocked after the credit registers,
+# must fail the speed grade's floor.
+case-macro_clock_lag:
+	@tests/cases/expect_failure.sh tests/cases/macro_clock_lag $(CASE_BUILD)/macro_clock_lag/log \
+	  $(MAKE) --no-print-directory GRADE= MACRO_LEAD_FLOOR=0 macro-clocks-idp_top
+
+.PHONY: macro-clocks-$(TOP) case-macro_clock_lag
 
 # The part of the cycle that the top takes at each group of the partitions' ports, against
 # which the partition's budgets are set. The insertion delay is the partition's mean clock
