@@ -21,18 +21,18 @@ idp_part_1g2,bench_one_owner_cycles,1024
 idp_part_1g2,bench_pass_cycles,266
 idp_part_1g2,bench_virus_end_ns,2120
 idp_part_1g2,bench_virus_start_ns,595
-idp_part_1g2,cell_area_um2,4929.98
+idp_part_1g2,cell_area_um2,4916.14
 idp_part_1g2,core_area_um2,17139.5
 idp_part_1g2,die_area_um2,17845.9
 idp_part_1g2,excepted_endpoints,0
 idp_part_1g2,exceptions,4
-idp_part_1g2,hold_slack_ns,0.008954
+idp_part_1g2,hold_slack_ns,0.007235
 idp_part_1g2,period_ns,0.833
-idp_part_1g2,power_mw,88.4302
-idp_part_1g2,setup_slack_ns,0.027349
+idp_part_1g2,power_mw,88.4002
+idp_part_1g2,setup_slack_ns,0.030269
 idp_part_1g2,synth_cells,27244
 idp_part_1g2,timed_endpoints,22974
-idp_part_1g2,wire_length_um,252713
+idp_part_1g2,wire_length_um,251576
 idp_top,bench_lone_beat_latency,25
 idp_top,bench_one_owner_cycles,1024
 idp_top,bench_pass_cycles,266
@@ -56,18 +56,18 @@ idp_top_1g2,bench_one_owner_cycles,1024
 idp_top_1g2,bench_pass_cycles,266
 idp_top_1g2,bench_virus_end_ns,2120
 idp_top_1g2,bench_virus_start_ns,595
-idp_top_1g2,cell_area_um2,4881.46
+idp_top_1g2,cell_area_um2,4764.93
 idp_top_1g2,core_area_um2,162445
 idp_top_1g2,die_area_um2,162445
-idp_top_1g2,excepted_endpoints,2392
+idp_top_1g2,excepted_endpoints,2408
 idp_top_1g2,exceptions,14
-idp_top_1g2,hold_slack_ns,0.009933
+idp_top_1g2,hold_slack_ns,0.01017
 idp_top_1g2,max_delays_ns,3.5
 idp_top_1g2,one_owner_ns,852.992
 idp_top_1g2,pass_ns,221.578
 idp_top_1g2,period_ns,0.833
-idp_top_1g2,power_mw,442.384
-idp_top_1g2,setup_slack_ns,0.01142
-idp_top_1g2,synth_cells,21811
+idp_top_1g2,power_mw,441.922
+idp_top_1g2,setup_slack_ns,0.026124
+idp_top_1g2,synth_cells,22265
 idp_top_1g2,timed_endpoints,27574
-idp_top_1g2,wire_length_um,630504
+idp_top_1g2,wire_length_um,625196
