@@ -199,12 +199,14 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
      - The top's worst path, staging SRAM to the credit compare, needs about
        112 ps, and SLVT on all of it gives about 90.
      - serious
-     - Clock tree first (LVT buffers, 473 to 348 ps of insertion), then
-       synthesis at 0.833 ns with SLVT. The SRAMs are clocked 13.9 and 5.1 ps
-       after the credit registers, not ahead of them.
-     - top sign-off setup +11.4 ps at SS (``inv_tready``), the SRAM path
-       +10.8 ps on the router's extraction;
-       ``make macro-clocks-idp_top_1g2``; ``runs/idp_1g2_layouts.rst``
+     - Clock tree first (LVT buffers, 473 to 342 ps of insertion), then
+       synthesis at 0.833 ns with SLVT. After the tree each macro gets a
+       buffer of its own higher up the tree, so that the staging SRAMs lead
+       the credit registers by 13.6 and 18.8 ps, and every other macro its
+       registers by 8.1 ps or more.
+     - top sign-off setup +26.1 ps at SS, on that path;
+       ``make macro-clocks-idp_top_1g2``, which fails on a lag;
+       ``runs/idp_1g2_layouts.rst``, ``runs/idp_1g2_macro_clocks.rst``
    * - S3
      - Scaled by power, the top reaches 1.82% to 1.85% at its south-edge hot
        spots against a 1.8% share.
@@ -213,7 +215,7 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
        macros is 0.9 um, and the top's M8 straps south of y = 150 um are
        1.5 um wide; bumps and M9 unchanged.
      - IR maps before and after (``doc/ir.rst``); sign-off IR 0.49% and
-       1.76%; ``make ir-sum``
+       1.77%; ``make ir-sum``
    * - S4
      - The APB crossings' 2 ns bound is 2.4 core cycles at 1.2 GHz, while the
        core may act two cycles after the request's capture.
@@ -228,5 +230,5 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
      - The partition's budgets are set from the routed top, and the plan
        records the split. The send outputs' budget was set again to 560 ps
        after a top took 542.5 ps at ``snd_tvalid``; the final top takes
-       488.8 ps there.
+       512.3 ps there.
      - ``make port-split-idp_top_1g2``, partition sign-off, flat timing

@@ -399,13 +399,13 @@ figure                            1.2 GHz grade                                 
 ``clk`` in ``func``               0.833 ns                                         1.0 ns
 port budgets, ID, send, inverse   375, 334, 417 ps                                 450, 400, 500 ps
 ``pclk`` to ``clk`` bound         1.5 ns                                           2 ns
-mean arrival of ``clk``           348, 260, 211 ps (SS, TT, FF)                    473, 340, 263 ps
-SLVT cells                        11.8% partition, 12.4% top                       none
-power, virus window (TT)          442.4 mW, 88.2 to 88.3 mW an instance            371.3 mW, 74.3 mW a partition
+mean arrival of ``clk``           342, 261, 214 ps (SS, TT, FF)                    473, 340, 263 ps
+SLVT cells                        11.0% partition, 12.6% top                       none
+power, virus window (TT)          441.9 mW, 88.2 to 88.3 mW an instance            371.3 mW, 74.3 mW a partition
 leakage (TT)                      0.84 mW top cells, 1.10 mW a partition           0.78 mW top cells, 1.04 mW a partition
-static IR, virus window           1.56%/1.76% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
+static IR, virus window           1.56%/1.77% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
 IR, 1.25 x virus, worst instance  1.17% VDD, 1.29% VSS                             0.99% VDD, 1.09% VSS
-setup at SS, hold at FF           +11.4 ps, +9.9 ps top; +27.3, +9.0 ps partition  +55.2, +6.9 ps top; +34.5, +8.3 ps partition
+setup at SS, hold at FF           +26.1, +10.2 ps top; +30.3, +7.2 ps partition    +55.2, +6.9 ps top; +34.5, +8.3 ps partition
 ================================  ===============================================  ============================================
 
 The grade's timing models, SDC and SPEF must be taken from its own hand-off, since its

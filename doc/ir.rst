@@ -295,7 +295,7 @@ map                                             layout                          
 ``images/ir/idp_part_1g2_vdd.png``, ``_vss``    final partition, grid halo 0.9 um                 0.47% / 0.49%
 ``images/ir/idp_top_1g2_vdd_before.png``,       final top with release 1.3's grid                 1.60% / 1.81%
 ``_vss_before``
-``images/ir/idp_top_1g2_vdd.png``, ``_vss``     final top, M8 1.5 um wide south of y = 150 um     1.56% / 1.76%
+``images/ir/idp_top_1g2_vdd.png``, ``_vss``     final top, M8 1.5 um wide south of y = 150 um     1.56% / 1.77%
 ==============================================  ================================================  ==================
 
 Every top in the table has the released grade's pins. Two earlier tops, with pins
@@ -346,12 +346,20 @@ BUFx12f of the ingest data gate's tree, ``clkbuf_2_0__f__06385_`` (10.4, 172.0),
 the 11 um of rows between the west edge and ``u_staging0``. The final top has no cell
 there above the banks' drop.
 
-Timing after the work, in sign-off on the final layouts: setup +27.3 ps in the
-partition and +11.4 ps at the top at SS, hold +9.0 and +9.9 ps at FF. Flat timing
-gives +4.0 ps and +10.1 ps, and skew is 47.3 ps through the hierarchy and 38.6 ps in
-the worst partition at SS. Spreading the banks' clock buffers was not tried, since the
-banks' own drop binds.
+The final layouts of release 1.4 came after one more change, the macros' own clock
+buffers (``runs/idp_1g2_macro_clocks.rst``), which made the top a new placement on the
+same grid. Its maps, ``images/ir/idp_top_1g2_vdd.png`` and ``_vss``, show the same hot
+spots: 10.95 mV VDD (1.56%) at ``g_bank[3]`` and 12.36 mV VSS (1.77%) at ``g_bank[1]``,
+then 9.53 mV VDD at a leaf clock buffer in the rows between the west edge and
+``u_staging0`` (10.4, 166.1), and 9.73 mV VSS in the south row under the banks. The
+partition's maps are unchanged in their worst points (3.29 mV VDD and 3.43 mV VSS at the
+send buffers' centres).
+
+Timing after the work, in sign-off on the final layouts: setup +30.3 ps in the
+partition and +26.1 ps at the top at SS, hold +7.2 and +10.2 ps at FF. Flat timing
+gives +16.6 ps and +10.1 ps, and skew is 56.7 ps through the hierarchy and 52.3 ps in
+the worst partition at SS, the macros' lead included. Spreading the banks' clock
+buffers was not tried, since the banks' own drop binds.
 
 At 1.25 times virus power, ``make ir-sum`` gives at most 1.17% VDD and 1.29% VSS at a
-partition instance (``u_part3`` on VDD, ``u_part0`` and ``u_part2`` on VSS), and 1.96%
-and 2.20% for the top alone, against 3%.
+partition instance, and 1.96% and 2.21% for the top alone, against 3%.

@@ -672,15 +672,15 @@ latest arrival that the top allows at the pin. On the grade's final top:
 ======================================  ===========  ==================  ==========  ======
 ports                                   direction    top's worst, ps     budget, ps  spare
 ======================================  ===========  ==================  ==========  ======
-``bc_*``                                in           474.8               500         25.2
-``cr_*``                                out          381.8               500         118.2
-``vd_valid vd_seq vd_result``           out          455.7               500         44.3
-``vd_ready``                            in           278.0               500         222.0
-``cfg_*``, ``bist_start``, ``rst_n``    in           456.8               500         43.2
-``bist_done bist_fail``                 out          387.2               500         112.8
-``snd_tready``                          in           446.7               533         86.3
-``snd_tvalid``                          out          488.8               560         71.2
-``snd_tdata snd_tdest`` and the rest    out          521.4               560         38.6
+``bc_*``                                in           475.9               500         24.1
+``cr_*``                                out          417.7               500         82.3
+``vd_valid vd_seq vd_result``           out          456.3               500         43.7
+``vd_ready``                            in           247.9               500         252.1
+``cfg_*``, ``bist_start``, ``rst_n``    in           396.2               500         103.8
+``bist_done bist_fail``                 out          407.0               500         93.0
+``snd_tready``                          in           445.9               533         87.1
+``snd_tvalid``                          out          512.3               560         47.7
+``snd_tdata snd_tdest`` and the rest    out          511.6               560         48.4
 ======================================  ===========  ==================  ==========  ======
 
 We first set the budgets from the grade's first routed top, whose worst figures were
@@ -697,20 +697,21 @@ The ready paths cross both levels in one cycle. Their split at SS:
 ===================  ==========  =====================  ======================  ==================
 path                 outside     top                    partition               slack at SS
 ===================  ==========  =====================  ======================  ==================
-``snd*_tready``      334 ps      about 113 ps of route  270 ps inside           +27.7 ps inside
-``inv_tready``       417 ps      386 ps inside          none                    +13.2 ps at the top
+``snd*_tready``      334 ps      about 112 ps of route  270 ps inside           +26.6 ps inside
+``inv_tready``       417 ps      386 ps inside          none                    +22.0 ps at the top
 ===================  ==========  =====================  ======================  ==================
 
 Both slacks are on the router's extraction of the final layouts.
 
-For ``snd*_tready`` the top's route is the top's figure (446.7 ps) less the NIC's 334
+For ``snd*_tready`` the top's route is the top's figure (445.9 ps) less the NIC's 334
 ps, and the partition has 833 - 533 - 30 = 270 ps inside for the drain's grant, of
-which its path from ``snd_tready`` to ``u_drain.out_beat[113]`` leaves +27.7 ps.
+which its path from ``snd_tready`` to ``u_drain.out_beat[113]`` leaves +26.6 ps.
 ``inv_tready`` stays within the top, where it reaches the inverse stream's 289 output
-registers. It is the final top's worst path in sign-off (+11.4 ps, to
-``u_inverse.inv_tdata[13]``). In earlier tops it read between +10.5 and +86.5 ps on
-the router's extraction (``runs/idp_1g2_layouts.rst``): its slack follows where
-placement puts those registers against the ``inv_tready`` pin.
+registers (+22.0 ps, to ``u_inverse.inv_tdata[206]``). In earlier tops it read between
++10.5 and +86.5 ps on the router's extraction (``runs/idp_1g2_layouts.rst``): its slack
+follows where placement puts those registers against the ``inv_tready`` pin. The final
+top's worst path in sign-off is the staging SRAM's read into the credit compare
+(+26.1 ps).
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -722,18 +723,25 @@ sets, so that the 1.0 GHz grade rebuilds as released:
 
 * Synthesis at 0.833 ns with RVT, LVT and SLVT cells, and repair with all three. SLVT
   is about 15% faster than LVT at SS and leaks about six times as much, and synthesis
-  and repair take it only where a path needs it. The layouts hold 11.8% SLVT cells in
-  the partition and 12.4% at the top, against the limit of 32% (``make vt-share``).
+  and repair take it only where a path needs it. The layouts hold 11.0% SLVT cells in
+  the partition and 12.6% at the top, against the limit of 32% (``make vt-share``).
 * Clock trees of LVT buffers. The mean clock arrival at SS in sign-off falls from 209
-  to 163 ps in the partition and from 473 to 348 ps at the top, and with it the part of
+  to 166 ps in the partition and from 473 to 342 ps at the top, and with it the part of
   every path's clock that the 5% derates charge.
-* The staging SRAMs, send buffers and dedup tables stay on the register tree. With the
-  LVT tree the staging SRAMs are clocked 13.9 and 5.1 ps after the credit registers
-  that their read data feeds, and the send buffers up to 8.0 ps after the drain's
-  (``make macro-clocks-LEVEL``), against 6.2 to 6.7 ps at the top of release 1.3 by the
-  same measure. Moving the partition's macros one buffer up the tree spread its
-  arrivals to 100 ps (``runs/idp_1g2_layouts.rst``), so none is moved, and the SRAMs
-  are not clocked ahead of their registers.
+* Every macro is clocked ahead of the registers that its read data feeds
+  (``flow/*/clock_tree_1g2.tcl``). The tree builder balances the macros with the
+  registers, which left the staging SRAMs 13.9 and 5.1 ps after the credit registers
+  and the send buffers 4.2 to 7.9 ps after the drain's. After the tree each lagging
+  clock pin gets a buffer of its own, placed at its leaf buffer and fed from a net one
+  to three buffers up the tree. Each such net and each clock buffer size is timed, and
+  the one that clocks the macro ahead by 10 ps at placement, or by the least above
+  that, is kept, since every ps of lead comes off the paths into the macro. The upper
+  net gains one buffer's input and a short wire, where moving the macro's own pin there
+  had loaded it with the macro's wire and spread the partition's arrivals to 100 ps
+  (``runs/idp_1g2_layouts.rst``). A register file's write clock stays on the tree. In
+  the final layouts every read clock pin leads its registers by 8.1 to 19.6 ps in the
+  partition and 10.0 to 18.8 ps at the top (``make macro-clocks-LEVEL``, which fails in
+  the grade on a lag, ``runs/idp_1g2_macro_clocks.rst``).
 * The partition's grid stops its M5 straps 0.9 um from a macro, not 1.08 um, so that
   the VDD strap beside slice 3's send buffer reaches the rows below it (``doc/ir.rst``).
   At 1.0 um pdngen still left that strap out.

@@ -267,7 +267,9 @@ meets its budget and a fence would move the whole south-west quadrant.
 
 With the final layouts ``make macro-clocks-idp_top_1g2`` gives the staging SRAMs
 clocked 13.9 and 5.1 ps after the credit registers, and the partition's send buffers
-4.2 to 8.0 ps after the drain's registers. Neither SRAM is ahead of its registers.
+4.2 to 8.0 ps after the drain's registers. Neither SRAM is ahead of its registers. The grade then
+clocked every macro ahead of its registers (``runs/idp_1g2_macro_clocks.rst``), which
+gave the final layouts of release 1.4.
 
 Not done: the credit logic and the drain were not fenced, since no path asked for it,
 and the banks' clock buffers were not spread, since the banks' own drop binds.

@@ -55,4 +55,6 @@ record                                        stage reached       WNS     TNS   
 ``idp_1g2_layouts.rst`` (top, spares 17.0)    sign-off            +11.4   0      +9.9   2 edges   0    4,882
 ``release_1_4.rst`` (1.2 GHz partition)       release (fails)     +27.3   0      +9.0   2 edges   0    4,930
 ``release_1_4.rst`` (1.2 GHz top)             release (fails)     +11.4   0      +9.9   2 edges   0    4,882
+``idp_1g2_macro_clocks.rst`` (partition)      sign-off            +30.3   0      +7.2   not read  0    4,916
+``idp_1g2_macro_clocks.rst`` (top)            sign-off            +26.1   0      +10.2  not read  0    4,765
 ============================================  ==================  ======  =====  =====  ========  ===  =========

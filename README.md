@@ -13,15 +13,17 @@ register files in all.
 
 ## Status
 
-Release 1.4 is commit 3bb998e (`runs/release_1_4.rst`). It holds two grades of the
+Release 1.4 is commit f5062f1 (`runs/release_1_4.rst`). It holds two grades of the
 same design (revision 0x1D90_0002): the 1.0 GHz grade, release 1.3's layouts rebuilt
 byte for byte, and a 1.2 GHz grade (`idp_part_1g2`, `idp_top_1g2`, the plan, Speed
 grade 1.2 GHz) laid out again at 0.833 ns on the same outlines, pins and bumps, so that
-a chip takes either in the same place (`make dropin`). In a clean clone beside the
-locked limits, from an empty build folder, `make signoff` passed with every own script
-and planted case and `signoff run --release` gave SIGNOFF PASS at both levels of the
-1.0 GHz grade. `make signoff-1g2` passed all 17 of its steps, and `make handoff` and
-`make GRADE=1g2 handoff` passed every check.
+a chip takes either in the same place (`make dropin`), with every macro clocked ahead of
+the registers that its read data feeds. In clean clones beside the locked limits, from
+empty build folders, `make signoff` passed with every own script and planted case and
+`signoff run --release` gave SIGNOFF PASS at both levels of the 1.0 GHz grade (at
+3bb998e, whose 1.0 GHz stage inputs equal f5062f1's), and at f5062f1 `make signoff-1g2`
+passed all 20 of its steps and rebuilt the 1.0 GHz layouts byte for byte. `make handoff`
+and `make GRADE=1g2 handoff` passed every check.
 
 **The 1.2 GHz grade is not signed off.** Its sign-off ends OPEN at both levels, and
 `--release` FAILs, on one cause: the locked testbench's dedup run stops at a 0.833 ns
@@ -38,46 +40,49 @@ release 1.0 commit b6d78b4 (`runs/release_1.rst`).
 
 ### Speed grade 1.2 GHz
 
-The figures are from the release 1.4 runs in the clean clone (`make signoff-1g2`, at
-commit 3bb998e's scripts). Figures that rest on the SRAMs' typical-only views (macro
+The figures are from the release 1.4 runs in the clean clone (`make signoff-1g2` at
+commit f5062f1). Figures that rest on the SRAMs' typical-only views (macro
 timing and power, and so IR) are estimates.
 
 | target | limit | 1.2 GHz grade | 1.0 GHz grade (release 1.3) |
 |---|---|---|---|
-| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +27.3 ps partition, +11.4 ps top | +34.5 ps, +55.2 ps |
-| hold at FF, 10 ps uncertainty | met | +9.0 ps partition, +9.9 ps top | +8.3 ps, +6.9 ps |
-| flat timing across the hierarchy, both modes, SS and FF | met | func setup +4.0 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
-| clock skew within a partition | 80 ps | 38.6 ps at SS (73.5 ps with derates) | 46.0 ps (93.7 ps) |
-| clock skew through the hierarchy | 100 ps | 47.3 ps at SS (82.4 ps with derates) | 61.3 ps (109.0 ps) |
+| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +30.3 ps partition, +26.1 ps top | +34.5 ps, +55.2 ps |
+| hold at FF, 10 ps uncertainty | met | +7.2 ps partition, +10.2 ps top | +8.3 ps, +6.9 ps |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +16.6 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
+| clock skew within a partition | 80 ps | 52.3 ps at SS (86.9 ps with derates), the macros' lead included | 46.0 ps (93.7 ps) |
+| clock skew through the hierarchy | 100 ps | 56.7 ps at SS (91.0 ps with derates) | 61.3 ps (109.0 ps) |
+| macros clocked ahead of their read registers | no later | 8.1 to 19.6 ps ahead in the partition, 10.0 to 18.8 ps at the top (`make macro-clocks-LEVEL`) | up to 6.7 ps behind at the top, not a target of that grade |
 | `pass_cycles`, `pass_ns` | 300, 250 ns | 266, 221.6 ns | 266 |
 | `one_owner_cycles`, `one_owner_ns` | 1,040, 866.7 ns | 1,024, 853.0 ns | 1,024 |
-| SLVT share | 32% | 11.8% partition, 12.4% top | 0% |
+| SLVT share | 32% | 11.0% partition, 12.6% top | 0% |
 | port budgets outside (ID, send, inverse) | 45%, 40%, 50% | 375, 334, 417 ps | 450, 400, 500 ps |
-| partition utilization | 52% | 52.1% routed, 51.7% without spares | 52.1% |
-| static IR, top, at virus power | 1.8% (1.6%) | 1.56% VDD, 1.76% VSS | 1.34%, 1.52% |
+| partition utilization | 52% | 52.0% routed, 51.7% without spares | 52.1% |
+| static IR, top, at virus power | 1.8% (1.6%) | 1.56% VDD, 1.77% VSS | 1.34%, 1.52% |
 | static IR, partition, at virus power | 0.6% (0.8%) | 0.47% VDD, 0.49% VSS (88.4 mW) | 0.39%, 0.41% |
-| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.29% VSS at the worst instance; top alone 1.96%, 2.20% | 0.99%, 1.09% |
-| power at virus, top with its partitions | | 442.4 mW (88.4 mW a partition) | 371.3 mW |
+| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.29% VSS at the worst instance; top alone 1.96%, 2.21% | 0.99%, 1.09% |
+| power at virus, top with its partitions | | 441.9 mW (88.4 mW a partition) | 371.3 mW |
 | drop-in: outline, notch, pins, bumps | release 1.3's | equal (`make dropin`), notch access routed | |
 | DRC, LVS, routing | clean | 0 violations at both levels | 0 |
 | scan shift, four-state, BIST on the final netlists | pass | pass | pass |
-| spare cells within 20 um | 20 um | 19.1 um partition, 17.6 um top | 18.8 um, 19.1 um |
-| hand-off SDC and models | 1 ps, 2 ps | SDC within 1 ps of sign-off; models at most 0.21 ps optimistic partition, 1.09 ps top (SS) | 0.01 ps, 0.82 ps |
+| spare cells within 20 um | 20 um | 19.1 um partition, 17.9 um top | 18.8 um, 19.1 um |
+| hand-off SDC and models | 1 ps, 2 ps | SDC within 1 ps of sign-off; models at most 0.28 ps optimistic partition, 1.09 ps top (SS) | 0.01 ps, 0.82 ps |
 | bench, coverage, mutants | pass | OPEN: the dedup run at 0.833 ns, `tb/pending` | pass |
 
 Open in the grade, besides the bench:
 
-- The top's setup rests on `inv_tready`, which reaches the inverse stream's 289 output
-  registers in the cycle (+11.4 ps in sign-off, +4.0 ps in flat timing). Its slack has
-  moved between +10.5 and +86.5 ps with placement alone (`runs/idp_1g2_layouts.rst`).
+- `inv_tready` reaches the inverse stream's 289 output registers in the cycle. It
+  leaves +22.0 ps on the router's extraction of the final top, and its slack has moved
+  between +10.5 and +86.5 ps with placement alone (`runs/idp_1g2_layouts.rst`). The
+  top's worst path in sign-off is the staging read into the credit compare (+26.1 ps).
 - The top's IR hot spots at the inverse banks and south rows stay where release 1.3 left
   them. M8 straps widened to 1.5 um in the south keep the top within its 1.8% share
   (1.76% VSS). M8 can grow no more at its pitch, and a new pitch moved the M9 straps'
   ends, which the drop-in check refuses. The banks' clock buffers were not spread
   (`doc/ir.rst`, Speed grade 1.2 GHz).
-- The staging SRAMs are clocked 13.9 and 5.1 ps after the credit registers that their
-  read data feeds, not ahead of them; moving macros up the tree spread the partition's
-  arrivals to 100 ps (`runs/idp_1g2_layouts.rst`).
+- The macros' lead widens the partition's clock spread to 52.3 ps at SS, 86.9 ps if the
+  5% derates are counted as well, which sign-off charges in every check
+  (`runs/idp_1g2_macro_clocks.rst`). The partition's hold is +7.2 ps at FF, at a send
+  buffer's write data.
 - The top's spare groups (130, at an aim of 17.0 um) take 172.5 um2, 3.5% of its cell
   area, against the 1 to 2% aimed at.
 - The credit logic and the drain were not fenced.
