@@ -42,13 +42,13 @@ The layouts (sha256, first 12 digits):
 file                                     release 1.3     3bb998e         f5062f1
 =======================================  ==============  ==============  ==============
 partition ``finish.def``                 dd0f840c0b1b    dd0f840c0b1b    dd0f840c0b1b
-partition ``finish.gds``                 75a11aa395a5    75a11aa395a5    (not built)
+partition ``finish.gds``                 75a11aa395a5    75a11aa395a5    75a11aa395a5
 partition ``finish.v``                   b174ae7349c9    b174ae7349c9    b174ae7349c9
 top base ``finish.def``                  7372a7c861b3    7372a7c861b3    7372a7c861b3
 top base ``finish.v``                    18bc0bce2c45    18bc0bce2c45    18bc0bce2c45
 top ``metal_eco.def``                    96ed2312eb0a    96ed2312eb0a    96ed2312eb0a
 top ``metal_eco.v``                      14c5c7b03ff5    14c5c7b03ff5    14c5c7b03ff5
-top ``metal_eco.gds``                    8b1cf958b67d    8b1cf958b67d    (not built)
+top ``metal_eco.gds``                    8b1cf958b67d    8b1cf958b67d    8b1cf958b67d
 1.2 GHz partition ``finish.def``                         0106ee475005    937708d0dc46
 1.2 GHz partition ``finish.gds``                         667c46f1937d    8d92d63a29df
 1.2 GHz partition ``finish.v``                           e2f52eadad9d    acfa7aa43d74
@@ -75,6 +75,14 @@ macro clock check, each with its planted case::
     20 passed, 0 failed
 
 ``record`` passed at both levels of the grade (19 and 22 items).
+
+After the grade's runs the same clone ran ``make signoff`` for the 1.0 GHz grade at
+f5062f1 as well. It passed whole in 42 minutes, on layouts and GDS files byte for byte
+as released::
+
+    SIGNOFF PASS idp_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS idp_top: 31 passed; not applicable: antenna, rebuilt, faults
+    29 passed, 0 failed
 
 Release runs
 ------------
@@ -203,6 +211,6 @@ The 1.2 GHz grade has no coverage or mutant result, since both need the dedup ru
 pass at 0.833 ns; the same RTL and bench pass both at 1.0 ns. The kit has no LVS deck
 and no antenna rules, and the DRC deck ran on a sample of windows. The SRAMs' views are
 typical only, so their timing, power and IR are estimates. Skew is judged without the
-5% derates. At f5062f1 the 1.0 GHz grade's sign-off, release runs and hand-off were not
-run again, and its GDS files were not built: they stand from 3bb998e, whose 1.0 GHz
-stage inputs are the same.
+5% derates. At f5062f1 the 1.0 GHz grade's release runs and hand-off were not run again:
+they stand from 3bb998e, whose 1.0 GHz stage inputs are the same, and ``make signoff``
+passed on the same layouts at f5062f1.

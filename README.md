@@ -21,8 +21,9 @@ a chip takes either in the same place (`make dropin`), with every macro clocked 
 the registers that its read data feeds. In clean clones beside the locked limits, from
 empty build folders, `make signoff` passed with every own script and planted case and
 `signoff run --release` gave SIGNOFF PASS at both levels of the 1.0 GHz grade (at
-3bb998e, whose 1.0 GHz stage inputs equal f5062f1's), and at f5062f1 `make signoff-1g2`
-passed all 20 of its steps and rebuilt the 1.0 GHz layouts byte for byte. `make handoff`
+3bb998e, whose 1.0 GHz stage inputs equal f5062f1's). At f5062f1 `make signoff-1g2`
+passed all 20 of its steps, and `make signoff` passed again on the 1.0 GHz layouts,
+rebuilt byte for byte. `make handoff`
 and `make GRADE=1g2 handoff` passed every check.
 
 **The 1.2 GHz grade is not signed off.** Its sign-off ends OPEN at both levels, and
