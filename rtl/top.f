@@ -9,6 +9,7 @@ rtl/top/idp_bist.sv
 rtl/top/idp_collect.sv
 rtl/top/idp_ingest.sv
 rtl/top/idp_inverse_stream.sv
+rtl/top/idp_logic_reset.sv
 rtl/top/idp_offsets.sv
 rtl/top/idp_regs.sv
 rtl/top/idp_rf_inverse.sv

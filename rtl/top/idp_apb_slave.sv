@@ -35,6 +35,7 @@ module idp_apb_slave (
   logic   in_reset;
   logic   stale;        // psel has stayed high since the reset began
   logic   start;
+  logic   ready;
 
   // ACKNOWLEDGE SYNCHRONIZER
   // It comes out of reset high, so that after an APB reset the first request
@@ -51,12 +52,14 @@ module idp_apb_slave (
   // ABANDONED ACCESS
   // An access may start in either phase, because its setup phase can fall
   // in the two cycles in which the reset synchronizer still holds the reset.
-  // An access whose psel stayed high through the whole reset is the one that
-  // the reset abandoned, and it is not started again.
+  // Only an access that the bridge had started when the reset came, and whose
+  // psel stayed high through the whole reset, is the one that the reset
+  // abandoned, and it is not started again. The state is judged at the first
+  // edge of the reset, before the reset clears it.
   always_ff @(posedge clk) begin
     in_reset <= !rst_n;
     if (!rst_n)
-      stale <= apb_psel && (stale || !in_reset);
+      stale <= apb_psel && (in_reset ? stale : state != IDLE);
     else if (!apb_psel)
       stale <= 1'b0;
   end
@@ -81,7 +84,7 @@ module idp_apb_slave (
     if (!rst_n) begin
       state       <= IDLE;
       req         <= 1'b0;
-      apb_pready  <= 1'b0;
+      ready       <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
@@ -105,19 +108,23 @@ module idp_apb_slave (
         WAIT: begin
           if (ack_sync) begin
             req         <= 1'b0;
-            apb_pready  <= 1'b1;
+            ready       <= 1'b1;
             apb_pslverr <= ack_error;
             apb_prdata  <= req_write ? 32'd0 : ack_rdata;
             state       <= DONE;
           end
         end
         default: begin
-          apb_pready  <= 1'b0;
+          ready       <= 1'b0;
           apb_pslverr <= 1'b0;
           state       <= IDLE;
         end
       endcase
     end
   end
+
+  // The synchronized reset falls with presetn, so pready is low at every pclk
+  // edge of an APB reset, power-up included, and not only from the edge after.
+  assign apb_pready = ready && rst_n;
 
 endmodule

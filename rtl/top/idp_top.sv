@@ -64,8 +64,9 @@ module idp_top
   localparam int WORD_BITS = LANES * ID_BITS;
   localparam int BANK_BITS = LANES * RESULT_BITS;
 
+  logic                                core_rst_n;      // clears the arms' and the logic's reset synchronizers
   // verilator lint_off SYNCASYNCNET
-  logic                                core_rst_n;      // also clears the arms' reset synchronizers
+  logic                                logic_rst_n;     // the top's own logic
   // verilator lint_on SYNCASYNCNET
   logic                                apb_clk;
   logic                                apb_rst_n;
@@ -192,7 +193,10 @@ module idp_top
   );
 
   // The partitions' reset is asserted with the core reset and released two
-  // edges after it, from a synchronizer at each arm's entry.
+  // edges after it, from a synchronizer at each arm's entry. The top's own
+  // logic is released three edges after it, in the cycle in which the
+  // partitions' port register releases their logic, so that nothing the top
+  // sends reaches a partition still in reset.
   idp_reset_sync u_nw_reset (
     .clk         (clk),
     .rst_n_async (core_rst_n),
@@ -205,6 +209,13 @@ module idp_top
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (se_rst_n)
+  );
+
+  idp_logic_reset u_logic_reset (
+    .clk         (clk),
+    .rst_n_async (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (logic_rst_n)
   );
 
   always_ff @(posedge clk) begin
@@ -235,7 +246,7 @@ module idp_top
 
   idp_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
     .scan_en          (scan_en),
     .req              (req),
     .req_addr         (req_addr),
@@ -265,7 +276,7 @@ module idp_top
   // INGEST
   idp_ingest u_ingest (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (logic_rst_n),
     .scan_en         (scan_en),
     .cg_force        (cfg_cg_force),
     .ids_tdata       (ids_tdata),
@@ -290,7 +301,7 @@ module idp_top
   // OFFSETS
   idp_offsets u_offsets (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (logic_rst_n),
     .scan_en         (scan_en),
     .cg_force        (cfg_cg_force),
     .beat_valid      (beat_valid),
@@ -343,7 +354,7 @@ module idp_top
   // SCATTER
   idp_scatter u_scatter (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (logic_rst_n),
     .scan_en         (scan_en),
     .cg_force        (cfg_cg_force),
     .set_ready       (set_ready),
@@ -539,7 +550,7 @@ module idp_top
   // COLLECT
   idp_collect u_collect (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
     .scan_en          (scan_en),
     .cg_force         (cfg_cg_force),
     .vd_valid         (vd_valid),
@@ -584,7 +595,7 @@ module idp_top
   // INVERSE STREAM
   idp_inverse_stream u_inverse (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (logic_rst_n),
     .scan_en      (scan_en),
     .cg_force     (cfg_cg_force),
     .bank_write   (bank_write),
@@ -606,7 +617,7 @@ module idp_top
   // BIST
   idp_bist u_bist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (logic_rst_n),
     .start       (bist_start),
     .busy        (bist_busy),
     .done        (bist_done),
@@ -636,7 +647,7 @@ module idp_top
   logic [4:0] lone_cycles;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!logic_rst_n) begin
       lone_timed  <= 1'b0;
       lone_cycles <= '0;
     end else if (!lone_timed) begin
@@ -649,6 +660,6 @@ module idp_top
     end
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) lone_timed && bank_write != '0 |-> lone_cycles <= 5'd18);
+  assert property (@(posedge clk) disable iff (!logic_rst_n) lone_timed && bank_write != '0 |-> lone_cycles <= 5'd18);
 
 endmodule
