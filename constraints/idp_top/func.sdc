@@ -13,12 +13,6 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# PARTITION CONSTANTS
-# A send beat always holds its first ID, so every partition ties
-# snd_tkeep[7:0] high and its timing model has no arc to those pins.
-set_case_analysis 1 [get_pins {u_part*/snd_tkeep[0] u_part*/snd_tkeep[1] u_part*/snd_tkeep[2] u_part*/snd_tkeep[3]}]
-set_case_analysis 1 [get_pins {u_part*/snd_tkeep[4] u_part*/snd_tkeep[5] u_part*/snd_tkeep[6] u_part*/snd_tkeep[7]}]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
