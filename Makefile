@@ -21,12 +21,8 @@ CORE_PERIOD_NS := $(if $(GRADE),0.833,1.0)
 export CORE_PERIOD GRADE
 
 # FINAL LAYOUTS
-# The 1.0 GHz top's final layout is a metal-only ECO of the release 1.2 top, which the flow
-# rebuilds unchanged as the ECO's base (the plan, Revision 0x1D90_0002). The 1.2 GHz
-# grade is laid out from the current RTL and has no metal ECO.
 PART_FINAL = $(BUILD)/$(PART)/finish
-TOP_BASE = $(BUILD)/$(TOP)/finish
-TOP_FINAL = $(BUILD)/$(TOP)/$(if $(GRADE),finish,metal_eco)
+TOP_FINAL = $(BUILD)/$(TOP)/finish
 final_of = $(if $(filter $(TOP),$(1)),$(TOP_FINAL),$(PART_FINAL))
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -330,16 +326,9 @@ SPARE_LEVELS := $(PART) $(TOP)
 
 spare-table: $(addprefix spare-table-,$(SPARE_LEVELS))
 
-# The top's ECO names the spares that it takes. Its base, the layout that placed them, is
-# held to their reach.
-SPARE_TAKEN_idp_top := eco/idp_top/changes.txt
-
 $(addprefix spare-table-,$(SPARE_LEVELS)): spare-table-%:
 	@test -s $(call final_of,$*).def || { echo "$*: $(call final_of,$*).def is missing"; exit 1; }
-	@tclsh scripts/spare_table.tcl $(addprefix -taken ,$(SPARE_TAKEN_$*)) $* $(call final_of,$*).def \
-	  $($*_FLOW)/setup.tcl $(CELL_LEF)
-	@$(if $(SPARE_TAKEN_$*),echo "$*: spares of the ECO's base" && \
-	  tclsh scripts/spare_table.tcl $* $(TOP_BASE).def $($*_FLOW)/setup.tcl $(CELL_LEF) | grep '^SPARES')
+	@tclsh scripts/spare_table.tcl $* $(call final_of,$*).def $($*_FLOW)/setup.tcl $(CELL_LEF)
 
 spare-images: $(addprefix spare-image-,$(SPARE_LEVELS))
 
@@ -380,7 +369,7 @@ OWN_CHECKS := routed-targets-$(PART) routed-targets-$(TOP) vt-share scan-shift f
   ir-sum virus-check power-virus notch-access spare-table bench-netlist-$(TOP)
 OWN_CASES := sim-cases flat-timing-cases case-vt_share_slvt case-ir_sum_drop eco-cases virus-cases \
   case-handoff_empty_view case-notch_access_covered case-handoff_sdc_sourced case-handoff_model_optimistic \
-  case-spare_table_missing_kind case-spare_table_taken_free metal-eco-cases case-count_clear_base_netlist
+  case-spare_table_missing_kind case-spare_table_taken_free
 
 # A speed grade runs the own scripts on its layouts, with the drop-in check against the
 # 1.0 GHz top. The other cases plant their faults in the 1.0 GHz grade's layouts.

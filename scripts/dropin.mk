@@ -6,7 +6,7 @@
 # it is missing.
 DROPIN_REFERENCE_LEF := $(BUILD)/idp_top/abstract/idp_top.lef
 DROPIN_CANDIDATE_LEF := $(BUILD)/$(TOP)/abstract/$(TOP).lef
-DROPIN_REFERENCE_DEF := $(BUILD)/idp_top/metal_eco.def
+DROPIN_REFERENCE_DEF := $(BUILD)/idp_top/finish.def
 DROPIN_CANDIDATE_DEF := $(TOP_FINAL).def
 
 # The DEFs are compared where either is named, and the script stops if one is left empty.
@@ -16,7 +16,7 @@ dropin_def_args = $(if $(DROPIN_REFERENCE_DEF)$(DROPIN_CANDIDATE_DEF),--referenc
 # The inputs are read as they stand, and a missing one stops the check rather than
 # starting a layout step.
 dropin:
-	@$(if $(GRADE),$(MAKE) --no-print-directory GRADE= abstract-idp_top metal_eco-idp_top)
+	@$(if $(GRADE),$(MAKE) --no-print-directory GRADE= abstract-idp_top finish-idp_top)
 	@for file in $(DROPIN_REFERENCE_LEF) $(DROPIN_CANDIDATE_LEF) $(DROPIN_REFERENCE_DEF) $(DROPIN_CANDIDATE_DEF); do \
 	  test -s $$file || { echo "DROPIN: $$file is missing or empty, so both layouts and abstracts must be built first"; \
 	  echo "DROPIN: fail, an input is missing"; exit 1; }; \

@@ -196,27 +196,20 @@ sim-cases: $(addprefix case-,$(SIM_CASES))
 # BENCH ON THE NETLISTS
 # The bench's dedup run, which holds the checks of COUNT_CLEAR and ID, on a netlist of
 # the top with the partition's final netlist in all four instances. On the final
-# netlists it must pass. The case runs it on the top of release 1.2, revision
-# 0x1D90_0001, where the checks of revision 0x1D90_0002 must fail.
+# netlists it must pass.
 BENCH_NETLIST = $(SIM_CHECKS)/bench_netlist
 BENCH_NETLIST_RUN := +test=dedup
 BENCH_PASS_LINE := ^BENCH PASS$$
-BENCH_NETLIST_CASES := count_clear_base_netlist
 
 bench-netlist-$(TOP): BENCH_NETLIST_TOP = $(TOP_FINAL)
 bench-netlist-$(TOP): BENCH_NETLIST_DIR = $(BENCH_NETLIST)/$(TOP)
 
-case-count_clear_base_netlist: BENCH_NETLIST_TOP = $(TOP_BASE)
-case-count_clear_base_netlist: BENCH_NETLIST_DIR = $(BENCH_NETLIST)/cases/count_clear_base_netlist
-case-count_clear_base_netlist: BENCH_NETLIST_EXPECT = tests/cases/expect_failure.sh \
-  tests/cases/count_clear_base_netlist $(BENCH_NETLIST)/cases/count_clear_base_netlist/log
-
-bench-netlist-$(TOP) $(addprefix case-,$(BENCH_NETLIST_CASES)):
+bench-netlist-$(TOP):
 	@echo "$(TOP): the bench's dedup run on $(BENCH_NETLIST_TOP).v and $(PART_FINAL).v"
 	@$(call require,$(PART_FINAL).v $(BENCH_NETLIST_TOP).v $(CELL_MODELS) $(MACRO_MODELS) $(BIST_BENCH))
 	@$(call sim_netlist,$(PART_FINAL).v,$(BENCH_NETLIST_DIR)/idp_part.v)
 	@$(call sim_netlist,$(BENCH_NETLIST_TOP).v,$(BENCH_NETLIST_DIR)/idp_top.v)
 	@$(call bist_netlist_files,$(BENCH_NETLIST_DIR),$(TOP))
-	@$(BENCH_NETLIST_EXPECT) $(call bist_netlist_run,$(BENCH_NETLIST_DIR),$(TOP),dedup,$(BENCH_NETLIST_RUN),$(BENCH_PASS_LINE),1)
+	@$(call bist_netlist_run,$(BENCH_NETLIST_DIR),$(TOP),dedup,$(BENCH_NETLIST_RUN),$(BENCH_PASS_LINE),1)
 
-.PHONY: bench-netlist-$(TOP) $(addprefix case-,$(BENCH_NETLIST_CASES))
+.PHONY: bench-netlist-$(TOP)

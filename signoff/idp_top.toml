@@ -50,9 +50,9 @@ reason = "registers are 32-bit words, so the byte offset is ignored; the bridge 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_nw_reset.stage1", "u_nw_reset.stage2", "u_se_reset.stage1", "u_se_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_nw_reset.stage1", "u_nw_reset.stage2", "u_se_reset.stage1", "u_se_reset.stage2", "u_logic_reset.stage1", "u_logic_reset.stage2", "u_logic_reset.stage3"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through u_core_reset, which also clears the two arm synchronizers that release the partitions' reset"
+reason = "the core reset is asserted asynchronously and released through u_core_reset, which also clears the two arm synchronizers that release the partitions' reset and the three stages that release the top's own logic in the same cycle as the partitions' port register"
 
 [[crossing]]
 scheme = "reset"
@@ -65,7 +65,7 @@ reason = "the APB reset is asserted asynchronously and released through u_apb_re
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the synchronized core reset falls with rst_n through the clear of u_core_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizer"
+reason = "the top's logic reset falls with rst_n through the clears of u_core_reset and u_logic_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,35 +91,7 @@ workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# ECO
-# The top is the metal-only ECO of release 1.2's top, which the flow rebuilds byte for
-# byte as its base, and its netlist is proved against the current RTL synthesized afresh.
-[frozen]
-start = "build/idp_top/finish.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8", "V9"]
-reason = "revision 0x1D90_0002 of the register block (per-counter COUNT_CLEAR, ID) and the pclk mux's own select are made in metal on release 1.2's spare cells, and the router routes only the changed nets, on M1 to M7"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
 [files]
-synth = "build/idp_top/resynth/synth.v"
-def = "build/idp_top/metal_eco.def"
-gds = "build/idp_top/metal_eco.gds"
+synth = "build/idp_top/synth.v"
+def = "build/idp_top/finish.def"
+gds = "build/idp_top/finish.gds"

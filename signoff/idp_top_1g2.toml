@@ -51,9 +51,9 @@ reason = "registers are 32-bit words, so the byte offset is ignored; the bridge 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_nw_reset.stage1", "u_nw_reset.stage2", "u_se_reset.stage1", "u_se_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_nw_reset.stage1", "u_nw_reset.stage2", "u_se_reset.stage1", "u_se_reset.stage2", "u_logic_reset.stage1", "u_logic_reset.stage2", "u_logic_reset.stage3"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through u_core_reset, which also clears the two arm synchronizers that release the partitions' reset"
+reason = "the core reset is asserted asynchronously and released through u_core_reset, which also clears the two arm synchronizers that release the partitions' reset and the three stages that release the top's own logic in the same cycle as the partitions' port register"
 
 [[crossing]]
 scheme = "reset"
@@ -66,7 +66,7 @@ reason = "the APB reset is asserted asynchronously and released through u_apb_re
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the synchronized core reset falls with rst_n through the clear of u_core_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizer"
+reason = "the top's logic reset falls with rst_n through the clears of u_core_reset and u_logic_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

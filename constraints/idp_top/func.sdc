@@ -86,7 +86,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn are asserted asynchronously and released through
-# synchronizers, so their paths are bounded like a crossing and have no hold
-# requirement.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# synchronizers, so their paths into registers are bounded like a crossing and
+# have no hold requirement. presetn also holds apb_pready low through the clear
+# of its synchronizer, so that no access completes in an APB reset. That path
+# ends at the port and is timed as a pclk path against the APB output budget.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports presetn] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]

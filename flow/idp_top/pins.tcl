@@ -1,6 +1,6 @@
 # PINS OF THE RELEASED TOP
-# A speed grade takes every signal pin of the released top, so that it drops into the
-# same place in the chip.
+# A layout takes every signal pin of release 1.3's top where the settings name them, so
+# that it drops into the same place in the chip. The script below placed those pins.
 if {[info exists frozen_pins]} {
   source $frozen_pins
   return

@@ -38,6 +38,10 @@ set frozen_outline {400.032 406.080 205.632 207.360}
 # touches it, so pins on the notch's edges end this far inside the die.
 set notch_pin_setback 0.1
 
+# Every layout takes the released top's signal pins, so that it drops into the
+# same place in the chip.
+set frozen_pins flow/idp_top/pins_release_1_3.tcl
+
 # LAYERS
 # Partitions own M1 to M6, so only M7 crosses them.
 set signal_layers M2-M7

@@ -11,9 +11,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # their places, so the M9 straps and their vias stay as they are.
 set south_m8 {1.5 150.0}
 
-# PINS
-set frozen_pins flow/idp_top/pins_release_1_3.tcl
-
 # REPAIR
 # The scan enable tree reached 442 ps of slew at SS in sign-off, over the 320 ps limit,
 # on nets that both modes hold constant.

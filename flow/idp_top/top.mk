@@ -5,50 +5,14 @@ $(TOP)_SDC := constraints/idp_top/func.sdc
 $(TOP)_MODE_SDC := constraints/idp_top/func.sdc constraints/idp_top/shift.sdc
 $(TOP)_MACROS := fakeram7_256x256 fakeregfile_64x64
 $(TOP)_STAGES := floorplan grid pins scan global_place detail_place
-$(TOP)_ROUTE_STAGES := clock_tree repair route eco finish $(if $(GRADE),,metal_eco)
-$(TOP)_TREE_STAGES := repair route eco finish $(if $(GRADE),,metal_eco)
+$(TOP)_ROUTE_STAGES := clock_tree repair route eco finish
+$(TOP)_TREE_STAGES := repair route eco finish
 
-ifeq ($(GRADE),)
-# REVISIONS
-# The layout up to finish is release 1.2's, rebuilt byte for byte, and metal_eco changes
-# it in metal only for revision 0x1D90_0002 of the register block. The base synthesizes
-# release 1.2's register block, which is the current one with the ECO's RTL patch taken
-# out again, checked against the file of release 1.2.
-TOP_BASE_REGS := $(BUILD)/$(TOP)/base_rtl/idp_regs.sv
-TOP_BASE_REGS_SHA256 := 5d6f80ea87e7e49aa8b7dd0f904d4a3d49872b199aa257af9ca77ca5dfe12bc0
-$(TOP)_SYNTH_RTL := $(patsubst rtl/top/idp_regs.sv,$(TOP_BASE_REGS),$($(TOP)_RTL))
-
-$(TOP_BASE_REGS): rtl/top/idp_regs.sv eco/idp_top/count_clear.patch
-	@mkdir -p $(dir $@)
-	@patch -R -s -o - rtl/top/idp_regs.sv eco/idp_top/count_clear.patch > $@.new
-	@echo "$(TOP_BASE_REGS_SHA256)  $@.new" | sha256sum -c --quiet --status || \
-	  { echo "idp_top: the base register block is not release 1.2's"; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-
-$(BUILD)/$(TOP)/synth.stamp: $(TOP_BASE_REGS)
-
-# The ECO's netlist is proved against the current RTL, synthesized afresh.
-TOP_RESYNTH := $(BUILD)/$(TOP)/resynth
-
-$(TOP_RESYNTH)/synth.stamp: FORCE $($(TOP)_PART_VIEWS)
-	@$(call content_stamp,$@,$($(TOP)_RTL) $($(TOP)_SDC) $($(TOP)_MACRO_LIB) $($(TOP)_PART_VIEWS) tools/synth.tcl,$(LIB_SLOW) $(SYNTH_DONT_USE))
-
-$(TOP_RESYNTH)/synth.v: $(TOP_RESYNTH)/synth.stamp
-	@echo "$(TOP): synthesis of the current RTL"
-	@$(call logged,$(TOP),resynth,$(call block_env,$(TOP)) BUILD_DIR=$(TOP_RESYNTH) LIBERTY="$(LIB_SLOW)" \
-	  DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$($(TOP)_RTL)" $(RUN_SYNTHESIS))
-
-resynth-$(TOP): $(TOP_RESYNTH)/synth.v
-
-# The metal ECO reads its changes, and times its endpoints on the base's extraction.
-$(TOP)_metal_eco_INPUTS := flow/lib/eco.tcl flow/lib/metal_eco.tcl eco/idp_top/changes.txt
-else
-# A speed grade synthesizes the current RTL, which its netlists are proved against.
+# Both grades synthesize the current RTL, which their netlists are proved against.
 TOP_RESYNTH := $(BUILD)/$(TOP)
-endif
 
-# A speed grade places the released top's pins.
-$(TOP)_pins_INPUTS := $(if $(GRADE),flow/idp_top/pins_release_1_3.tcl)
+# Every layout places the released top's pins.
+$(TOP)_pins_INPUTS := flow/idp_top/pins_release_1_3.tcl
 # A speed grade clocks the macros ahead of their read registers.
 $(TOP)_clock_tree_INPUTS := $(if $(GRADE),flow/lib/clock.tcl)
 
@@ -195,20 +159,6 @@ $(addprefix case-,$(TOP_CASES)): case-%: $(BUILD)/$(TOP)/detail_place.odb $(BUIL
 
 top-cases: $(addprefix case-,$(TOP_CASES))
 
-# The metal ECO refuses a cell that is no spare, a spare that is already taken (in the ECO'd
-# top) and one out of reach of the cell that it serves. Each case's data names that one
-# spare, and the stage stops at its checks.
-METAL_ECO_CASES := metal_eco_not_spare metal_eco_taken metal_eco_far
-
-$(addprefix case-,$(METAL_ECO_CASES)): case-%: $(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).odb
-	@tests/cases/expect_failure.sh tests/cases/$* $(BUILD)/cases/$*/log \
-	  env $(top_env) $(call tree_env,$(TOP),metal_eco) BUILD_DIR=$(BUILD)/cases/$* STAGE=metal_eco SAVE_STAGE=0 \
-	  ECO_CHECK_ONLY=1 ECO_CHANGES=tests/cases/$*/changes.txt \
-	  STAGE_INPUT=$(if $(filter metal_eco_taken,$*),$(TOP_FINAL).odb,$<) \
-	  STAGE_SCRIPT=flow/idp_top/metal_eco.tcl $(RUN_ROUTER) flow/lib/stage.tcl
-
-metal-eco-cases: $(addprefix case-,$(METAL_ECO_CASES))
-
 .PHONY: place-$(TOP) early-$(TOP) bumps-$(TOP) targets-$(TOP) image-$(TOP) top-cases \
   timing-$(TOP) gds-$(TOP) routed-image-$(TOP) routed-targets-$(TOP) views-$(TOP) signoff-$(TOP) record-$(TOP) \
-  $(addprefix case-,$(TOP_CASES)) metal-eco-cases $(addprefix case-,$(METAL_ECO_CASES)) resynth-$(TOP)
+  $(addprefix case-,$(TOP_CASES))

@@ -61,9 +61,9 @@ case-spare_table_missing_kind: $(BUILD)/$(CASE_BLOCK)/finish.odb
 # and ECO data that has no take of it, must fail the table.
 TAKEN_CASE := $(CASE_BUILD)/spare_table_taken_free
 
-case-spare_table_taken_free: $(TOP_BASE).odb
+case-spare_table_taken_free: $(TOP_FINAL).odb
 	@mkdir -p $(TAKEN_CASE)
-	@tclsh tests/cases/spare_table_taken_free/plant.tcl $(TOP_BASE).def \
+	@tclsh tests/cases/spare_table_taken_free/plant.tcl $(TOP_FINAL).def \
 	  $(TAKEN_CASE)/finish.def $(TAKEN_CASE)/changes.txt
 	@tests/cases/expect_failure.sh tests/cases/spare_table_taken_free $(TAKEN_CASE)/log \
 	  tclsh scripts/spare_table.tcl -taken $(TAKEN_CASE)/changes.txt idp_top $(TAKEN_CASE)/finish.def \
