@@ -70,8 +70,8 @@
       "+test=dedup",
       "+test=backpressure",
       "+test=reconfig",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset+bist_after_reset",
+      "+test=apb_reset+apb_reset_start+apb_reset_ready",
       "+test=bist",
       "+test=bist_fault +macro_fault=staging1,bank2,part1.engine3.table,part2.engine0.send,all,part1.+part3.+staging1+bank1+bank3,part2.+part3.+bank2+bank3,engine1+engine3,engine2+engine3,send,bank,part",
       "+test=latency",
