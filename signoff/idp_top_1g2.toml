@@ -69,6 +69,12 @@ modes = ["func"]
 reason = "the top's logic reset falls with rst_n through the clears of u_core_reset and u_logic_reset and is used synchronously, so its assertion may land on any edge; it is then held on every edge while rst_n is low, and its release comes only from the synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func"]
+reason = "the synchronized APB reset falls with presetn through the clear of u_apb_reset and is used synchronously, so its assertion may land on any pclk edge; it is then held on every edge while presetn is low, and its release comes only from the synchronizer. Synthesis merges the synchronizer's test-mode select with the logic behind it, so presetn's own input of that select reaches the APB side's registers as well, and it selects nothing while test_mode is 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_regs.ack"]
 reason = "the bridge's four-phase request and acknowledge, each through an idp_sync of two stages in the receiving domain"

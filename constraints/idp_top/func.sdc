@@ -67,9 +67,13 @@ set_output_delay {*}$outside -max $test_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# The bound on the asynchronous resets below counts from the port itself.
+# The bound on the asynchronous core reset below counts from the port itself.
+# presetn also holds apb_pready low through the clear of its synchronizer, so
+# that no access completes in an APB reset, and it gets the APB inputs' budget
+# for that path and its others.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
 # CROSSINGS
 # clk and pclk are asynchronous. Every path between them passes a two-stage
@@ -84,12 +88,8 @@ set_max_delay $core_crossing -ignore_clock_latency -from [get_clocks pclk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# ASYNCHRONOUS RESETS
-# rst_n and presetn are asserted asynchronously and released through
-# synchronizers, so their paths into registers are bounded like a crossing and
-# have no hold requirement. presetn also holds apb_pready low through the clear
-# of its synchronizer, so that no access completes in an APB reset. That path
-# ends at the port and is timed as a pclk path against the APB output budget.
+# ASYNCHRONOUS RESET
+# rst_n is asserted asynchronously and released through synchronizers, so its
+# paths are bounded like a crossing and have no hold requirement.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports presetn] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports rst_n]
