@@ -232,3 +232,56 @@ limits and across modes, with the 1.0 GHz grade's sign-off figures as data.
        after a top took 542.5 ps at ``snd_tvalid``; the final top takes
        512.3 ps there.
      - ``make port-split-idp_top_1g2``, partition sign-off, flat timing
+
+Resets at the ports
+-------------------
+
+Directed tests at the top's ports found three faults at the resets in release 1.4. The
+plan's reset release changed with the fix of D3, so the reset section of the plan and the
+interface note were read again against these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The bridge is idle, ``presetn`` falls and ``psel`` of a read rises before the
+       first ``pclk`` edge of the reset, or just after a ``presetn`` pulse that no edge
+       sees. The bridge takes it for the access that the reset abandoned and never
+       answers it.
+     - serious
+     - Only an access that the bridge had started when the reset came is abandoned.
+       Any other is served by the rule of the first access after an APB reset.
+     - ``apb_reset_start`` in the run
+       ``+test=apb_reset+apb_reset_start+apb_reset_ready``
+   * - D2
+     - ``presetn`` falls after the edge at which the bridge raised ``pready``. The
+       master samples ``pready`` high at the next edge, with ``presetn`` low, and at
+       power-up ``pready`` keeps its power-up value until the first edge.
+     - serious
+     - ``pready`` is gated by the synchronized APB reset, which falls with
+       ``presetn``. ``presetn`` gets the APB inputs' 4 ns budget in the constraints.
+     - ``apb_reset_ready`` in the same run; top sign-off ``slack`` and ``sdc``
+   * - D3
+     - A BIST start taken in the first cycles after a core reset reaches the
+       partitions three cycles before they leave reset. They clear it, and the top
+       waits for their done with no end.
+     - serious
+     - The top's own logic is released three edges after the core reset synchronizer,
+       in the same cycle as the partitions' logic behind their port register. The
+       release comes five ``clk`` edges after ``rst_n`` rises.
+     - ``bist_after_reset`` in the run ``+test=core_reset+bist_after_reset``; every
+       run checks the stream controls low through the fifth edge
+   * - D4
+     - The top's constraints held ``snd*_tkeep[7:0]`` at 1, although the partition
+       drives them from its valid flop. A late ``tkeep`` drops the first ID of a beat
+       at the NIC.
+     - serious
+     - The case analysis is gone in both modes, so the 32 outputs are timed and
+       repaired against the 400 ps budget, as in the hand-off views.
+     - top sign-off ``slack``, ``make flat-timing``, ``make handoff``

@@ -36,8 +36,7 @@ IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition 
 mean arrival of ``clk``          473 ps SS, 340 ps TT, 263 ps FF                            ``runs/release_1_3.rst``
 mean arrival of ``pclk``         125 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_3.rst``
 slack, func                      setup +55.2 ps at SS, hold +9.2 ps at FF (+6.9 in shift)   ``runs/release_1_3.rst``
-spare groups                     35 a partition (18 cells each), 102 at the top (13 each),  ``runs/release_1_3.rst``
-                                 13 of the top's spares taken by the ECO
+spare groups                     35 a partition (18 cells each), 102 at the top (13 each)   ``runs/release_1_3.rst``
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
 wire, SPEF                       top 38,407 nets of 92.62 pF, partition 34,494 of 40.29 pF  ``runs/release_1_3.rst``
@@ -191,7 +190,8 @@ port           func                                           shift
 ``clk``        core clock of both levels, 1.0 ns              10 ns, also clocks the APB side
 ``pclk``       APB clock, 10 ns, asynchronous to ``clk``      deselected by the clock mux, needs no clock
 ``rst_n``      core reset, asserted asynchronously, released  reaches the core directly and is timed as data
-               through a two-stage synchronizer on ``clk``
+               five ``clk`` edges after it rises, at both
+               levels in the same cycle
 ``presetn``    APB reset, asserted asynchronously, released   reaches the APB side directly
                through its own synchronizer on ``pclk``
 ``scan_en``    held at 0                                      held at 1
@@ -200,8 +200,9 @@ port           func                                           shift
 
 In ``test_mode`` the clock mux (``idp_clock_mux``) hands the APB side ``clk``, so every
 chain shifts on the core tree. Paths between ``clk`` and ``pclk`` pass a two-stage
-synchronizer or a held handshake and are bounded at 2 ns, as are paths from both resets.
-The partitions take both their clock and their reset from the top.
+synchronizer or a held handshake and are bounded at 2 ns, as are paths from ``rst_n``.
+``presetn`` also holds ``apb_pready`` low through no register, so it is timed like the
+other APB inputs. The partitions take both their clock and their reset from the top.
 
 The mean arrival of ``clk`` at the top's registers is in the table. The partitions'
 registers lie further down, behind each partition's own tree. The timing models include this
@@ -225,8 +226,9 @@ ports                                                  clock     func        shi
 ``inv_*``                                              ``clk``   500 ps      2 ns
 ``apb_*``                                              ``pclk``  4 ns        2 ns
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  ``clk``   200 ps      2 ns
-``rst_n``, ``presetn``                                 own       0, bounded  2 ns
+``rst_n``                                              own       0, bounded  2 ns
                                                                  at 2 ns
+``presetn``                                            ``pclk``  4 ns        2 ns
 =====================================================  ========  ==========  =====
 
 In ``shift`` every port, ``pclk`` and the resets included, has a fifth of the 10 ns
@@ -304,34 +306,30 @@ wins over an increment in the same cycle for the counters that it selects, and t
 others count on in that cycle. Software that clears the per-batch counts writes 0xC and
 keeps the running ``IDS_IN`` and ``BATCHES_OUT``.
 
-The change was made on release 1.2's top in metal only, so the chip may keep 1.2's base
-masks. Every cell stands where it stood in 1.2, with its size, and the top's wires on M8
-and M9 and the vias V7 to V9 are 1.2's. The changed nets are routed on M1 to M7. The
-partition did not change. The ECO takes 13 spare cells of the top:
+Release 1.5
+-----------
 
-=====================  =====  =====================================================
-spare                  cell   function
-=====================  =====  =====================================================
-``spare_20_nor2_0``    NOR2   [1:0] of the write are 0
-``spare_83_nor2_0``    NOR2   [3:2] of the write are 0
-``spare_20_ao22_0``    AO22   clear enable: core reset, or [3:0] all 0
-``spare_51_oai21_0``   OAI21  ``IDS_IN`` clear, inverted
-``spare_51_inv_0``     INV    ``IDS_IN`` clear
-``spare_20_oai21_0``   OAI21  ``BATCHES_OUT`` clear, inverted
-``spare_20_inv_0``     INV    ``BATCHES_OUT`` clear
-``spare_83_or2_0``     OR2    ``DUPLICATES`` selected
-``spare_51_and2_0``    AND2   ``DUPLICATES`` clear
-``spare_20_or2_0``     OR2    ``COLLISIONS`` selected
-``spare_20_and2_0``    AND2   ``COLLISIONS`` clear
-``spare_51_or2_0``     OR2    ``ID`` bit 1
-``spare_83_inv_0``     INV    select of the APB clock mux's functional AND
-=====================  =====  =====================================================
+Release 1.5 keeps revision 0x1D90_0002 of the registers and mends three faults at the
+resets that directed tests at the ports found. The top of both grades is laid out again
+from the mended RTL, with the released pins, outline and bumps, so the chip takes it in
+the same place. The partition's RTL and layout did not change.
 
-Each of the 79 loads of the old counter clear moved to its own counter's clear, and the
-read multiplexer's bit 0 lost the ``ID`` decode. ``eco/idp_top/changes.txt`` lists every
-connection made and broken. The new select of the APB clock mux takes its slew off
-``pclk``, so the top's timing models now agree with OpenSTA on the APB arcs (see the
-figures table).
+- The top's own logic leaves the core reset in the same cycle as the partitions' logic,
+  five ``clk`` edges after ``rst_n`` rises. A BIST start taken in the first cycles after
+  a core reset used to reach partitions that were still in reset and never ended.
+- ``apb_pready`` is low at every ``pclk`` edge while ``presetn`` is low, power-up
+  included. ``presetn`` is timed like the other APB inputs for that reason.
+- An access whose ``psel`` rose while ``presetn`` was low, or just after a short APB
+  reset, is answered as the interface note states (Resets). Only an access that the
+  bridge had started before the APB reset is abandoned.
+- The send streams' ``tkeep[7:0]`` outputs are timed against the 400 ps budget in the
+  top's constraints and its hand-off views. They had been held constant.
+
+Release 1.3's top was a metal-only ECO of release 1.2's top on 13 of its spare cells.
+The new top is not, so it needs new masks of every layer. The ECO's scripts and data
+(``eco/idp_top``, ``flow/idp_top/metal_eco.tcl``, ``flow/lib/metal_eco.tcl`` and the
+``metal_eco_*`` and ``count_clear_base_netlist`` cases) stay in the tree outside the
+build, and run at commit cc07bcc.
 
 BIST
 ----

@@ -47,7 +47,9 @@ IDs arrive four to a beat. A batch is ``BATCH.beats + 1`` beats (1 to 256
 beats, so 4 to 1,024 IDs). The stream has no TLAST: the unit counts beats. The
 batch size and the owner map are sampled when the first beat of a batch is
 accepted and apply to that whole batch. A write to either register while a
-batch is open takes effect from the next batch's first beat.
+batch is open takes effect from the next batch's first beat. A write that is
+in progress (``psel`` to ``pready``) as a batch's first beat is accepted gives
+that batch either the old or the new value, for the whole batch.
 
 The ID with index ``i`` in the batch is lane ``i mod 4`` of beat ``i / 4``.
 Each destination handles its IDs in input order (beat, then lane). For every
@@ -133,8 +135,13 @@ port        dir   width  description
 ==========  ====  =====  =======================================================
 ids_tdata   in    256    four IDs; lane ``j`` in bits ``[64j+63:64j]``
 ids_tvalid  in    1
-ids_tready  out   1      low in reset, during BIST, and while no staging SRAM is free
+ids_tready  out   1      low in reset, during BIST, for two ``clk`` cycles while a write
+                         of 1 to ``BIST_CTRL`` is judged (whether the start is taken or
+                         refused), and while no staging SRAM is free
 ==========  ====  =====  =======================================================
+
+A staging SRAM stays free for the batch that fills it, so ``ids_tready`` stays
+high through a batch's beats unless one of the other causes holds it low.
 
 Send streams (``snd0_`` to ``snd3_``), masters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,10 +215,16 @@ apb_pslverr   out   1
 ============  ====  =====  =========================================
 
 APB follows AMBA APB3 with wait states. Every access takes at least four
-``pclk`` cycles, because it crosses to the core clock and back. An access to an
-unmapped address completes with ``pslverr`` high, reads 0 and changes nothing.
-A write to a read-only register or field is ignored and completes without
-error. ``apb_pready`` is low while ``presetn`` is low.
+``pclk`` cycles, because it crosses to the core clock and back, and at most
+five, apart from the first after an APB reset. It takes four, or five when it
+follows the previous access at once. An access to an unmapped address
+completes with ``pslverr`` high, reads 0 and changes nothing. A write to a
+read-only register or field is ignored and completes without error. A read of
+a write-only register (``COUNT_CLEAR``, ``BIST_CTRL``) returns 0 without error.
+``apb_pready`` falls with ``presetn`` through no register, so it is low at
+every ``pclk`` edge while ``presetn`` is low, power-up included. Like the other
+APB inputs, ``presetn`` is given 4 ns after a ``pclk`` edge, and a fall later in
+the cycle may reach ``apb_pready`` only after the next edge.
 
 Registers
 ---------
@@ -253,12 +266,22 @@ offset   name            access  reset        fields
   goes on counting in that cycle.
 * A counter increment and a COUNT_CLEAR that selects that counter in the same
   cycle: the clear wins.
+* ``DUPLICATES`` and ``COLLISIONS`` count a result when it is written to its
+  inverse bank, before its inverse beat leaves.
+* ``STATUS.idle`` reads 1 at most 6 ``clk`` cycles after the last send and
+  inverse transfers of the last open batch.
+* A write of 1 to ``BIST_CTRL`` holds ``ids_tready`` low for two ``clk``
+  cycles while it is judged, whether the start is taken or refused, so that no
+  beat is accepted in the cycle judged against ``STATUS.idle``. A write with
+  [0] at 0 does nothing.
 * ``BIST_CTRL.start`` is taken only while ``STATUS.idle`` is 1 and no BIST
   runs. It then clears ``BIST_STATUS`` and both fail registers and starts a
   March test of all 38 macros. ``ids_tready`` stays low until the test ends. At
-  the end ``done`` is set and ``fail`` is the OR of the fail bits. A start that
-  is not taken sets ``refused`` and changes nothing else; ``refused`` is
-  cleared by the next start that is taken.
+  the end ``done`` is set and ``fail`` is the OR of the fail bits. ``done`` is
+  set at most 2,600 ``clk`` cycles after the start is taken, and so at most
+  that long after the write that started it completes. A start that is not
+  taken sets ``refused`` and changes nothing else, apart from the two cycles of
+  ``ids_tready`` above. ``refused`` is cleared by the next start that is taken.
 * BIST leaves macro contents undefined. The next batch still behaves as
   above, because tables are only read where the batch has written them.
 
@@ -267,18 +290,25 @@ Resets
 
 Each reset acts alone.
 
-* **Core reset** (``rst_n`` low). Asserted asynchronously, released two
-  ``clk`` edges after ``rst_n`` rises. It clears the registers, counters, every
+* **Core reset** (``rst_n`` low). Asserted asynchronously, released five
+  ``clk`` edges after ``rst_n`` rises: the fifth rising edge of ``clk`` after
+  the rise is the last in reset, and the logic of the top and of every
+  partition runs from the sixth. It clears the registers, counters, every
   open batch, every queue and send buffer state, and BIST. While it and its
   release are pending, ``ids_tready``, ``snd*_tvalid`` and ``inv_tvalid`` are
-  low, and an APB access completes with ``pslverr`` high and changes nothing.
-  IDs that were accepted before the reset are lost, and their results and send
-  packets may be cut short. The first beat accepted after the release opens a
-  new batch with the reset configuration (256 beats, identity owner map).
-* **APB reset** (``presetn`` low). Returns the APB side to idle. An access in
-  progress is abandoned: a write is applied once or not at all, and never
-  after the next access has started. Core registers, counters and traffic are
-  not touched. The release is described below.
+  low. IDs that were accepted before the reset are lost, and their results and
+  send packets may be cut short. The first beat accepted after the release
+  opens a new batch with the reset configuration (256 beats, identity owner
+  map).
+* **APB reset** (``presetn`` low). Returns the APB side to idle and holds
+  ``apb_pready`` low. Core registers, counters and traffic are not touched. An
+  access that the bridge had started when ``presetn`` fell, that is one whose
+  setup phase was sampled at a ``pclk`` edge before the fall and which had not
+  completed, is abandoned: a write is applied once or not at all, and never
+  after the next access has started. Such an access is not answered while its
+  ``psel`` stays high, so the master drops ``psel`` in the reset. Any other
+  access, including one whose ``psel`` rose while ``presetn`` was low, is
+  served as below.
 
 After ``presetn`` rises, the release passes two ``pclk`` flip-flops, and the
 bridge then waits two more edges until its acknowledge synchronizer, which
@@ -293,9 +323,25 @@ or applies its write, with ``pslverr`` low unless the address is unmapped. A
 release that falls within the flip-flops' recovery time of an edge may be
 counted from the next edge.
 
-An APB access that overlaps a core reset is either applied once before the
-reset (and reports OKAY), or not applied (and reports PSLVERR). It is never
-applied after the reset.
+The APB side does not see the core reset, so an access is decided when its
+request reaches the core. The bridge sends every request at ``pclk`` edge
+C - 4, C being the edge at which the access completes, and the core takes it
+at the third ``clk`` edge after that edge and applies it at the fourth. If the
+core reset or its release is pending at either of these ``clk`` edges, the
+access completes with ``pslverr`` high and applies nothing. Otherwise it is
+applied once and completes OKAY, even if ``psel`` rose during a core reset.
+
+While ``test_mode`` is 1 the reset synchronizers are bypassed. ``rst_n`` low
+then resets the top's logic at the next ``clk`` edge and the partitions' logic
+one edge later, through their port register, and its release follows ``rst_n``
+in the same way. ``presetn`` likewise reaches the APB side directly.
+
+``pclk`` runs in functional use. It may stop while ``presetn`` is held low only
+once it has had a rising edge in that APB reset before the core reset is
+released, since that edge clears the bridge's request, which otherwise holds
+its power-up value. The core then runs with the configuration of its reset,
+and no register can be reached until ``pclk`` runs again and ``presetn``
+rises.
 
 Where requests meet
 -------------------
@@ -311,10 +357,12 @@ a batch while the other staging SRAM still scatters       ``ids_tready`` is low 
 a batch while an older batch's inverse beats wait         results of the new batch wait, and order is kept
 batch n+2 while a destination has not sent batch n        the scatter of batch n+2 waits
 owner map or batch size written while a batch is open     applies from the next batch, the open batch keeps its values
-APB access during a core reset                            completes with PSLVERR and applies nothing
+owner map or batch size in progress at a first beat       the batch takes the old or the new value, for the whole batch
+APB request reaching the core in a core reset             completes with PSLVERR and applies nothing (see Resets)
 APB access in the first cycle after a core reset ends     completes normally
 APB access in the first cycle after ``presetn`` rises     completes at the ninth ``pclk`` edge after the rise, normally
 BIST start while not idle                                 refused, ``BIST_STATUS.refused`` set
+BIST start meeting a batch's first beat                   refused and the batch runs, or taken and the beat waits for the end
 a counter increment in the cycle of COUNT_CLEAR           a selected counter reads 0 afterwards, the others count on
 two engines' results for one lane in one cycle            both delivered, in either order
 ``bist_start`` while a partition's test runs              ignored
@@ -333,7 +381,8 @@ Throughput and latency
   batch is valid at most 40 cycles after its ID beat is accepted. Of this, at
   most 18 cycles run from the staging read to the write of the result into an
   inverse bank.
-* The ID stream accepts one beat a cycle while a staging SRAM is free.
+* The ID stream accepts one beat a cycle while a staging SRAM is free, apart
+  from the two cycles in which a write of 1 to ``BIST_CTRL`` is judged.
 
 Partition ports (``idp_part``)
 ------------------------------

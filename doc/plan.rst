@@ -91,7 +91,72 @@ typical timing views only, so every figure that rests on them is an estimate.
 The models also take a fault option that only the bench sets
 (``+macro_fault``). It names, for each BIST run in turn, the macros whose last
 word then reads its top bit as 0, so that the bench can see every fail bit of
-both BIST levels rise for the right macro.
+both BIST levels rise for the right macro. The option is
+``+macro_fault=RUN1,RUN2,...``, one entry for each BIST run in order, and an
+entry holds one or more names joined by ``+``. A model counts a run at each
+ascending sweep of zero writes over every word with no read between, which is
+how the March test begins. A model is faulty in a run if one of the entry's
+names is ``all`` or is found anywhere in its instance path. The path is taken
+as the simulator prints it, without backslashes, spaces and brackets, and
+without the ``u_`` and ``g_`` prefixes of its names, so the RTL and the
+flattened netlists give the same path, for example
+``idp_tb.dut.part1.engine2.table.ram``.
+
+The path can end in the simulator's name for the model's initial block
+(``unnamedblk2`` in one simulator). A name that also matches that suffix,
+such as ``2`` or ``blk``, therefore names every macro. The names of the table
+below are safe, and so are these groups: ``staging`` (both staging SRAMs),
+``bank`` (the four inverse banks), ``table`` and ``send`` (every dedup table
+and send buffer), ``partP.`` (the eight macros of partition P), ``engineE``
+(the dedup table and send buffer of engine E in every partition) and ``part``
+(all 32 partition macros).
+
+==========================  =======================  ======================
+macro                       name                     BIST fail bit
+==========================  =======================  ======================
+staging SRAM 0              ``staging0``             ``BIST_FAIL_TOP[0]``
+staging SRAM 1              ``staging1``             ``BIST_FAIL_TOP[1]``
+inverse bank 0              ``bank0``                ``BIST_FAIL_TOP[2]``
+inverse bank 1              ``bank1``                ``BIST_FAIL_TOP[3]``
+inverse bank 2              ``bank2``                ``BIST_FAIL_TOP[4]``
+inverse bank 3              ``bank3``                ``BIST_FAIL_TOP[5]``
+partition 0, dedup table 0  ``part0.engine0.table``  ``BIST_FAIL_PART[0]``
+partition 0, dedup table 1  ``part0.engine1.table``  ``BIST_FAIL_PART[1]``
+partition 0, dedup table 2  ``part0.engine2.table``  ``BIST_FAIL_PART[2]``
+partition 0, dedup table 3  ``part0.engine3.table``  ``BIST_FAIL_PART[3]``
+partition 0, send buffer 0  ``part0.engine0.send``   ``BIST_FAIL_PART[4]``
+partition 0, send buffer 1  ``part0.engine1.send``   ``BIST_FAIL_PART[5]``
+partition 0, send buffer 2  ``part0.engine2.send``   ``BIST_FAIL_PART[6]``
+partition 0, send buffer 3  ``part0.engine3.send``   ``BIST_FAIL_PART[7]``
+partition 1, dedup table 0  ``part1.engine0.table``  ``BIST_FAIL_PART[8]``
+partition 1, dedup table 1  ``part1.engine1.table``  ``BIST_FAIL_PART[9]``
+partition 1, dedup table 2  ``part1.engine2.table``  ``BIST_FAIL_PART[10]``
+partition 1, dedup table 3  ``part1.engine3.table``  ``BIST_FAIL_PART[11]``
+partition 1, send buffer 0  ``part1.engine0.send``   ``BIST_FAIL_PART[12]``
+partition 1, send buffer 1  ``part1.engine1.send``   ``BIST_FAIL_PART[13]``
+partition 1, send buffer 2  ``part1.engine2.send``   ``BIST_FAIL_PART[14]``
+partition 1, send buffer 3  ``part1.engine3.send``   ``BIST_FAIL_PART[15]``
+partition 2, dedup table 0  ``part2.engine0.table``  ``BIST_FAIL_PART[16]``
+partition 2, dedup table 1  ``part2.engine1.table``  ``BIST_FAIL_PART[17]``
+partition 2, dedup table 2  ``part2.engine2.table``  ``BIST_FAIL_PART[18]``
+partition 2, dedup table 3  ``part2.engine3.table``  ``BIST_FAIL_PART[19]``
+partition 2, send buffer 0  ``part2.engine0.send``   ``BIST_FAIL_PART[20]``
+partition 2, send buffer 1  ``part2.engine1.send``   ``BIST_FAIL_PART[21]``
+partition 2, send buffer 2  ``part2.engine2.send``   ``BIST_FAIL_PART[22]``
+partition 2, send buffer 3  ``part2.engine3.send``   ``BIST_FAIL_PART[23]``
+partition 3, dedup table 0  ``part3.engine0.table``  ``BIST_FAIL_PART[24]``
+partition 3, dedup table 1  ``part3.engine1.table``  ``BIST_FAIL_PART[25]``
+partition 3, dedup table 2  ``part3.engine2.table``  ``BIST_FAIL_PART[26]``
+partition 3, dedup table 3  ``part3.engine3.table``  ``BIST_FAIL_PART[27]``
+partition 3, send buffer 0  ``part3.engine0.send``   ``BIST_FAIL_PART[28]``
+partition 3, send buffer 1  ``part3.engine1.send``   ``BIST_FAIL_PART[29]``
+partition 3, send buffer 2  ``part3.engine2.send``   ``BIST_FAIL_PART[30]``
+partition 3, send buffer 3  ``part3.engine3.send``   ``BIST_FAIL_PART[31]``
+==========================  =======================  ======================
+
+For example, dedup table 2 of partition 1 is ``part1.engine2.table`` and
+``BIST_FAIL_PART[10]``, and inverse bank 3 is ``bank3`` and
+``BIST_FAIL_TOP[5]``.
 
 A dedup table entry holds the 52-bit tag and the 10-bit slot. A send buffer
 entry holds the 64-bit ID. An inverse bank entry holds the four 16-bit results
@@ -181,9 +246,14 @@ clock      source       period                                use
 =========  ===========  ====================================  =====================================
 
 * ``rst_n`` is asserted asynchronously and released through a two-stage
-  synchronizer. The core uses the synchronized reset synchronously, because
-  the kit's scan flip-flops have no reset pin. The partitions get it from a
-  flip-flop of the top.
+  synchronizer (``u_core_reset``). The core uses the synchronized reset
+  synchronously, because the kit's scan flip-flops have no reset pin. Each arm
+  of the L has a two-stage synchronizer of its own (``u_nw_reset``,
+  ``u_se_reset``), cleared by ``u_core_reset``, whose output each partition
+  takes through its port register. The top's own logic is released by three
+  stages (``u_logic_reset``) in the same cycle, so that nothing the top sends
+  reaches a partition that is still in reset. The release therefore comes five
+  ``clk`` edges after ``rst_n`` rises.
 * ``presetn`` resets the APB side alone.
 * The bridge's core side is a four-phase handshake. Its acknowledge follows
   the request through a core reset, and in reset each request is acknowledged
