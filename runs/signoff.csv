@@ -38,19 +38,19 @@ idp_top,bench_one_owner_cycles,1024
 idp_top,bench_pass_cycles,266
 idp_top,bench_virus_end_ns,2515
 idp_top,bench_virus_start_ns,685
-idp_top,cell_area_um2,4894.3
+idp_top,cell_area_um2,5102.5
 idp_top,core_area_um2,162445
 idp_top,die_area_um2,162445
-idp_top,excepted_endpoints,2388
-idp_top,exceptions,14
-idp_top,hold_slack_ns,0.006878
+idp_top,excepted_endpoints,2382
+idp_top,exceptions,10
+idp_top,hold_slack_ns,0.010352
 idp_top,max_delays_ns,2
 idp_top,period_ns,1
-idp_top,power_mw,371.302
-idp_top,setup_slack_ns,0.055225
-idp_top,synth_cells,21115
-idp_top,timed_endpoints,27574
-idp_top,wire_length_um,610832
+idp_top,power_mw,372.169
+idp_top,setup_slack_ns,0.029274
+idp_top,synth_cells,21152
+idp_top,timed_endpoints,27648
+idp_top,wire_length_um,634203
 idp_top_1g2,bench_lone_beat_latency,25
 idp_top_1g2,bench_one_owner_cycles,1024
 idp_top_1g2,bench_pass_cycles,266
