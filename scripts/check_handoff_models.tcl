@@ -67,6 +67,32 @@ dict for {name clock} $::budget_clocks {
   }
 }
 
+# PATHS THROUGH
+# An output that a data input also reaches has a combinational arc of its own in the
+# model (presetn to apb_pready), so its clock-to-output arcs are timed from registers
+# alone. The port's slack would take the input's path at the clock edge for them.
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set port
+}]
+set through {}
+foreach path [find_timing_paths -from $data_inputs -to [all_outputs] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  dict set through [get_full_name [get_property $path endpoint]] 1
+}
+if {[dict size $through]} {
+  puts "MODELS: outputs that an input reaches, timed from registers: [join [dict keys $through] {, }]"
+}
+
+proc register_slack {port edge delay} {
+  set paths [find_timing_paths -from [all_registers -clock_pins] -${edge}_to $port -path_delay $delay \
+               -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # PORT ARCS
 # In ps from the clock's edge at its port, for a rise and a fall at the data port. The
 # models give setup and hold with the SDC's derates inside, and clock to output without
@@ -85,8 +111,13 @@ foreach direction {input output} {
     if {[get_property $port direction] ne $direction} continue
     set period [get_property [get_clocks $clock] period]
     foreach edge {rise fall} {
-      set late [get_property $port slack_max_$edge]
-      set early [get_property $port slack_min_$edge]
+      if {$direction eq "output" && [dict exists $through $name]} {
+        set late [register_slack $port $edge max]
+        set early [register_slack $port $edge min]
+      } else {
+        set late [get_property $port slack_max_$edge]
+        set early [get_property $port slack_min_$edge]
+      }
       if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e20 || $early > 1e20} {
         lappend untimed "$name $edge"
         continue
