@@ -56,18 +56,18 @@ idp_top_1g2,bench_one_owner_cycles,1024
 idp_top_1g2,bench_pass_cycles,266
 idp_top_1g2,bench_virus_end_ns,2120
 idp_top_1g2,bench_virus_start_ns,595
-idp_top_1g2,cell_area_um2,4764.93
+idp_top_1g2,cell_area_um2,4785.64
 idp_top_1g2,core_area_um2,162445
 idp_top_1g2,die_area_um2,162445
-idp_top_1g2,excepted_endpoints,2408
-idp_top_1g2,exceptions,14
-idp_top_1g2,hold_slack_ns,0.01017
+idp_top_1g2,excepted_endpoints,2382
+idp_top_1g2,exceptions,10
+idp_top_1g2,hold_slack_ns,0.0098
 idp_top_1g2,max_delays_ns,3.5
 idp_top_1g2,one_owner_ns,852.992
 idp_top_1g2,pass_ns,221.578
 idp_top_1g2,period_ns,0.833
-idp_top_1g2,power_mw,441.922
-idp_top_1g2,setup_slack_ns,0.026124
-idp_top_1g2,synth_cells,22265
-idp_top_1g2,timed_endpoints,27574
-idp_top_1g2,wire_length_um,625196
+idp_top_1g2,power_mw,442.459
+idp_top_1g2,setup_slack_ns,0.014181
+idp_top_1g2,synth_cells,21815
+idp_top_1g2,timed_endpoints,27648
+idp_top_1g2,wire_length_um,633472
