@@ -28,21 +28,21 @@ signal pins                      425 west, 291 south, 302 notch west, 302 notch 
 supply pins                      M9 straps, 4,598 VDD and 4,522 VSS rectangles              ``runs/handoff_2.rst``
 metal past the outline           23 nm at the south and north edges                         ``runs/handoff_2.rst``
 bumps                            24 VDD and 24 VSS, 50 um pitch, 16 um pads                 ``runs/handoff_2.rst``
-power, virus window (TT)         371.3 mW for the top with its partitions, 74.3 mW          ``runs/release_1_3.rst``
+power, virus window (TT)         372.2 mW for the top with its partitions, 74.3 mW          ``runs/release_1_5.rst``
                                  a partition
-current a rail at 0.70 V         529 mA, about 22 mA a bump                                 ``runs/handoff_2.rst``
-static IR, virus window          top 1.34% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_3.rst``
-IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_3.rst``
-mean arrival of ``clk``          473 ps SS, 340 ps TT, 263 ps FF                            ``runs/release_1_3.rst``
-mean arrival of ``pclk``         125 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_3.rst``
-slack, func                      setup +55.2 ps at SS, hold +9.2 ps at FF (+6.9 in shift)   ``runs/release_1_3.rst``
-spare groups                     35 a partition (18 cells each), 102 at the top (13 each)   ``runs/release_1_3.rst``
+current a rail at 0.70 V         532 mA, about 22 mA a bump                                 ``runs/release_1_5.rst``
+static IR, virus window          top 1.35% VDD and 1.52% VSS, partition 0.39% and 0.41%     ``runs/release_1_5.rst``
+IR of both levels, 1.25 x virus  0.99% VDD and 1.09% VSS at the worst partition             ``runs/release_1_5.rst``
+mean arrival of ``clk``          467 ps SS, 345 ps TT, 274 ps FF                            ``runs/release_1_5.rst``
+mean arrival of ``pclk``         124 ps SS, 90 ps TT, 70 ps FF                              ``runs/release_1_5.rst``
+slack, func                      setup +29.3 ps at SS, hold +10.4 ps at FF (both modes)     ``runs/release_1_5.rst``
+spare groups                     35 a partition (18 cells each), 101 at the top (13 each)   ``runs/release_1_5.rst``
 scan chains, top                 648 to 650 flops, chains 1, 2, 3, 5, 6 and 7 inverted      ``runs/handoff_2.rst``
 scan chains, partition           660 to 661 flops, its chains 2, 5 and 7 inverted           ``runs/handoff_2.rst``
-wire, SPEF                       top 38,407 nets of 92.62 pF, partition 34,494 of 40.29 pF  ``runs/release_1_3.rst``
-port slacks of the hand-off SDC  within 0.01 ps of sign-off on every port path, both        ``runs/release_1_3.rst``
+wire, SPEF                       top 39,872 nets of 97.53 pF, partition 34,494 of 40.29 pF  ``runs/release_1_5.rst``
+port slacks of the hand-off SDC  within 1 ps of sign-off on every port path, both           ``runs/release_1_5.rst``
                                  levels, modes and corners
-model arcs against the netlist   at most 0.26 ps optimistic on the partition and 0.82 ps    ``runs/release_1_3.rst``
+model arcs against the netlist   at most 0.26 ps optimistic on the partition and 0.38 ps    ``runs/release_1_5.rst``
                                  on the top, both at SS (limit 2 ps)
 DRC sample, top                  337 of the die's 1,681 windows                             ``runs/handoff_2.rst``
 ===============================  =========================================================  ==============================

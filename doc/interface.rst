@@ -308,7 +308,8 @@ Each reset acts alone.
   after the next access has started. Such an access is not answered while its
   ``psel`` stays high, so the master drops ``psel`` in the reset. Any other
   access, including one whose ``psel`` rose while ``presetn`` was low, is
-  served as below.
+  served as below. At power-up the bridge holds no state until the first
+  ``pclk`` edge of the APB reset, so ``psel`` must be low at that edge.
 
 After ``presetn`` rises, the release passes two ``pclk`` flip-flops, and the
 bridge then waits two more edges until its acknowledge synchronizer, which

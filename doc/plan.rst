@@ -525,7 +525,6 @@ not on the clock tree, or a standard cell lies farther than the reach from a gro
 any kind. A spare is free while its inputs are on its group's ties and its outputs are
 open. The table counts only free spares, and fails on a spare that is wired into the
 design but that no ECO data takes, or one that the data takes but the DEF shows free.
-After an ECO the reach is judged on the ECO's base (Revision 0x1D90_0002).
 
 Power
 -----
@@ -616,60 +615,13 @@ clears all four, so software written for the first revision works unchanged. ``I
 reads the new revision. The reason for the RTL change is this change of function
 (doc/interface.rst, Registers). The partition does not change.
 
-The change is made on the top of release 1.2 as a metal-only ECO, with the spare cells
-that 1.2 placed for it, so that the base masks of 1.2 stay valid:
-
-* ``rtl/`` holds the current function. The ECO's RTL change is also kept as a patch,
-  ``eco/idp_top/count_clear.patch`` (``git diff`` of ``rtl/top/idp_regs.sv`` between
-  release 1.2 and 0x1D90_0002). The flow takes it back out of a copy of the current
-  file, checks the copy against release 1.2's file by its SHA-256, and synthesizes the
-  base from it. The synthesized netlist does not depend on the file's path, so the base
-  is rebuilt byte for byte, with the checksums of the release 1.2 record. We chose this
-  over a revision parameter, because elaborating a parameterized module renames nets
-  and cells, and the base would no longer be release 1.2's layout.
-* The stages up to ``finish`` build the base. The stage ``metal_eco`` reads the change
-  data in ``eco/idp_top/changes.txt`` and rewires the base in metal only. It adds,
-  removes, moves and resizes no cell, runs no repair, and routes only the nets whose
-  pins change.
-* The current RTL is synthesized once more (``make resynth-idp_top``), and sign-off
-  proves the ECO's netlist against it (``equiv``) and against the RTL (``rtl``).
-  ``[frozen]`` holds the placement, pins, outline, clock tree and the layers M8, M9,
-  V7, V8 and V9 to the base, with goals of zero cells added, removed, moved or resized.
-
-The change data has one record a line: ``take SPARE SERVED`` names a spare and the
-cell that it serves, ``net NAME`` makes a net, ``break INSTANCE PIN`` takes a pin off
-its net, and ``make INSTANCE PIN NET`` puts it on one. The stage refuses data that takes
-a cell that is not a spare, a spare that is already taken (wired into the design in the
-database, or taken twice), or a spare farther than the 20 um reach from the cell that
-it serves, and it rewires no spare that no record takes. A planted case shows each
-refusal (``make metal-eco-cases``).
-
-The counters' clear was one net, ``clear = reset | write & hit`` (the AO32 that drives
-``_09008_``), with an INVx5, an INVx3 and a BUFx2 that fed the 128 counter bits. The
-ECO gives each counter a clear of its own:
-
-* ``enable = reset | [3:0] == 0``, from two NOR2 and an AO22
-* ``clear[k] = clear & (enable | data[k])``, as an OAI21 and an inverter for ``IDS_IN``
-  and ``BATCHES_OUT``, and as an OR2 and an AND2 for ``DUPLICATES`` and ``COLLISIONS``,
-  whose clears then drive the old INVx5, INVx3 and BUFx2 with only their own counter's
-  loads
-
-Each load of the old clear nets moves to its own counter's net (79 pins). For ``ID``,
-bit 0's read multiplexer loses the decode of address 0, and an OR2 adds it to bit 1.
-
-The same ECO gives the functional AND of the APB clock mux (``u_apb_clock_mux.u_func``)
-a select of its own, an inverter of ``test_mode`` beside the mux. Synthesis had merged
-the mux's own inverter with another inverter of ``test_mode``, and repair had put a
-BUFx2 on the shared net, so the select arrived with a slew of 176 ps. OpenSTA carries
-the slew of a constant side input into the gate's output slew, and the router's timer,
-which writes the hand-off models, does not, so the top's models were up to 2.01 ps
-optimistic on the APB arcs at SS.
-
-The ECO takes 13 spares in three groups beside the register block and the clock mux
-(groups 20, 51 and 83). The spare table judges the reach of every kind on the base,
-where the spares were placed for it. On the ECO'd top it lists the spares taken and
-reports the reach of what is left: the NOR2, AND2, OAI21 and OR2 nearest the register
-block are now 23.5 to 30.7 um away.
+Release 1.3 made the change on the top of release 1.2 as a metal-only ECO on 13 of
+its spare cells, so that 1.2's base masks stayed valid (``runs/idp_top_metal_eco.rst``).
+Release 1.5 mends the resets of the top (``runs/idp_reset_mends.rst``), which needs new
+flops and a new root for the top's reset tree, so the top of both grades is laid out
+from the current RTL again. The ECO's stage and data stay in the tree outside the build
+(``eco/idp_top``, ``flow/idp_top/metal_eco.tcl``, ``flow/lib/metal_eco.tcl`` and their
+cases), and run at commit cc07bcc.
 
 Speed grade 1.2 GHz
 -------------------
@@ -679,7 +631,8 @@ clock of 0.833 ns at SS, for chips that bin the core at 1.2 GHz. It has the same
 RTL, the same 38 macros and ``QUEUE_DEPTH`` 8, and drops into the place of the
 1.0 GHz top: outline, notch, pins (names, layers, positions and order) and bump
 map are those of release 1.3, and the partition keeps its 194.400 x 91.800 um
-outline. The 1.0 GHz grade keeps building byte for byte.
+outline. Both grades build from the same RTL, and since release 1.5 the top of each is
+laid out from it.
 
 ``make GRADE=1g2 TARGET`` builds the grade's levels ``idp_part_1g2`` and
 ``idp_top_1g2`` in ``build/idp_part_1g2`` and ``build/idp_top_1g2``, and any target
