@@ -57,4 +57,9 @@ record                                        stage reached       WNS     TNS   
 ``release_1_4.rst`` (1.2 GHz top)             release (fails)     +11.4   0      +9.9   2 edges   0    4,882
 ``idp_1g2_macro_clocks.rst`` (partition)      sign-off            +30.3   0      +7.2   not read  0    4,916
 ``idp_1g2_macro_clocks.rst`` (top)            sign-off            +26.1   0      +10.2  not read  0    4,765
+``idp_reset_mends.rst`` (1.0 GHz top)         global placement    -2114   -3276
+``idp_reset_mends.rst`` (1.0 GHz top)         sign-off            +29.3   0      +10.4  not read  0    5,103
+``idp_reset_mends.rst`` (1.2 GHz top)         sign-off (OPEN)     +14.2   0      +9.8   not read  0    4,786
+``release_1_5.rst`` (1.0 GHz partition)       sign-off            +34.5   0      +8.3   not read  0    4,931
+``release_1_5.rst`` (1.0 GHz top)             sign-off            +29.3   0      +10.4  not read  0    5,103
 ============================================  ==================  ======  =====  =====  ========  ===  =========

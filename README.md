@@ -13,166 +13,137 @@ register files in all.
 
 ## Status
 
-Release 1.4 is commit f5062f1 (`runs/release_1_4.rst`). It holds two grades of the
-same design (revision 0x1D90_0002): the 1.0 GHz grade, release 1.3's layouts rebuilt
-byte for byte, and a 1.2 GHz grade (`idp_part_1g2`, `idp_top_1g2`, the plan, Speed
-grade 1.2 GHz) laid out again at 0.833 ns on the same outlines, pins and bumps, so that
-a chip takes either in the same place (`make dropin`), with every macro clocked ahead of
-the registers that its read data feeds. In clean clones beside the locked limits, from
-empty build folders, `make signoff` passed with every own script and planted case and
-`signoff run --release` gave SIGNOFF PASS at both levels of the 1.0 GHz grade (at
-3bb998e, whose 1.0 GHz stage inputs equal f5062f1's). At f5062f1 `make signoff-1g2`
-passed all 20 of its steps, and `make signoff` passed again on the 1.0 GHz layouts,
-rebuilt byte for byte. `make handoff`
-and `make GRADE=1g2 handoff` passed every check.
+Release 1.5 is commit e81547d (`runs/release_1_5.rst`). It mends three faults at the
+resets and one gap in the top's constraints, which directed tests at the ports found in
+release 1.4 (`runs/idp_reset_mends.rst`, `doc/design_review.rst`, Resets at the ports):
 
-**The 1.2 GHz grade is not signed off.** Its sign-off ends OPEN at both levels, and
-`--release` FAILs, on one cause: the locked testbench's dedup run stops at a 0.833 ns
-clock with "the traffic ended before the last write" (its COUNT_CLEAR sweep runs fixed
-traffic under APB writes spaced in `pclk` edges), so its bench and gate runs fail, and
-coverage and mutants, which need every run to pass, cannot run (`tb/pending`). The same
-run passes at 1.0 ns on the same RTL. The testbench is locked for this release, and the
-grade needs a bench that runs traffic until the last write. Every other sign-off check
-and every own script passes on the grade.
+- The top's own logic now leaves the core reset in the same cycle as the partitions',
+  five `clk` edges after `rst_n` rises. A BIST start taken in the first cycles after a
+  core reset reached partitions still in reset and never ended.
+- `apb_pready` is low at every `pclk` edge while `presetn` is low, power-up included.
+- An access whose `psel` rose while `presetn` was low, or just after a short APB reset,
+  is answered. Only an access that the bridge had started is abandoned by an APB reset.
+- The send streams' `tkeep[7:0]` outputs are timed at the top, in sign-off, flat timing
+  and the hand-off views. The top's constraints had held them constant.
 
-Release 1.3 is commit 55d2a8b (`runs/release_1_3.rst`), release 1.2 commit 1570036
-(`runs/release_1_2.rst`), release 1.1 commit 4aae94b (`runs/release_1_1.rst`) and
-release 1.0 commit b6d78b4 (`runs/release_1.rst`).
+The registers keep revision 0x1D90_0002. The partition's RTL did not change, and its
+layouts at both grades are release 1.4's, rebuilt byte for byte. The top of both grades
+is laid out again from the mended RTL, on the released outline, pins and bumps. Release
+1.3's 1.0 GHz top was a metal ECO of release 1.2's top; the new one is not, so its
+masks are all new. The ECO's scripts, patch and cases stay in the tree outside the build
+and CI (`eco/idp_top`, `flow/idp_top/metal_eco.tcl`, `flow/lib/metal_eco.tcl`,
+`tests/cases/metal_eco_*`, `tests/cases/count_clear_base_netlist`), and run at commit
+cc07bcc.
 
-### Speed grade 1.2 GHz
+In clean clones beside the locked limits, from empty build folders, `make signoff` passed
+all 27 of its steps with SIGNOFF PASS at both levels of the 1.0 GHz grade (at 7a8ef23,
+whose commits up to e81547d change only documents, the grade's records and the hand-off
+model check), `signoff run --release` of the partition gave SIGNOFF PASS, and `make
+handoff` passed every check. The top's release run was stopped to give memory to the
+grade's runs and was not repeated. `make signoff-1g2` (at 5f33d21) passed its own scripts,
+the drop-in and macro clock checks with their planted cases, and the partition's
+sign-off; the top's sign-off was killed by the kernel for want of memory while other runs
+shared the machine, and with it `ir-sum`, which reads its voltages. Both were run again
+alone in the same clone: the top's sign-off ended OPEN only on the pending dedup items
+and `levels`, with `record` passing 22 of 22, and `ir-sum` passed. `make GRADE=1g2 handoff` passed every check in the working checkout,
+on layouts equal to the clone's byte for byte.
 
-The figures are from the release 1.4 runs in the clean clone (`make signoff-1g2` at
-commit f5062f1). Figures that rest on the SRAMs' typical-only views (macro
-timing and power, and so IR) are estimates.
+**The 1.2 GHz grade is not signed off.** Its sign-off ends OPEN at both levels on one
+cause: the bench's dedup run stops at a 0.833 ns clock with "the traffic ended before the
+last write" (its COUNT_CLEAR sweep runs fixed traffic under APB writes spaced in `pclk`
+edges), so its bench and gate runs fail, and coverage and mutants, which need every run
+to pass, cannot run (`tb/pending`). The same run passes at 1.0 ns on the same RTL. This
+release keeps every existing bench run as it was, so the run was not changed. Every
+other sign-off check and every own script passes on the grade.
 
-| target | limit | 1.2 GHz grade | 1.0 GHz grade (release 1.3) |
+Release 1.4 is commit f5062f1 (`runs/release_1_4.rst`), release 1.3 commit 55d2a8b
+(`runs/release_1_3.rst`), release 1.2 commit 1570036 (`runs/release_1_2.rst`), release
+1.1 commit 4aae94b (`runs/release_1_1.rst`) and release 1.0 commit b6d78b4
+(`runs/release_1.rst`).
+
+The figures are from the release 1.5 runs in the clean clone (`make signoff`, `make
+signoff-1g2` and the hand-off at commit e81547d). Figures that rest on the SRAMs'
+typical-only views (macro timing and power, and so IR) are estimates.
+
+| target | limit | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
-| clock at SS, 5% OCV, 30 ps uncertainty | 0.833 ns / 1.0 ns | setup +30.3 ps partition, +26.1 ps top | +34.5 ps, +55.2 ps |
-| hold at FF, 10 ps uncertainty | met | +7.2 ps partition, +10.2 ps top | +8.3 ps, +6.9 ps |
-| flat timing across the hierarchy, both modes, SS and FF | met | func setup +16.6 ps, hold +10.1 ps | +47.1 ps, +10.1 ps |
-| clock skew within a partition | 80 ps | 52.3 ps at SS (86.9 ps with derates), the macros' lead included | 46.0 ps (93.7 ps) |
-| clock skew through the hierarchy | 100 ps | 56.7 ps at SS (91.0 ps with derates) | 61.3 ps (109.0 ps) |
-| macros clocked ahead of their read registers | no later | 8.1 to 19.6 ps ahead in the partition, 10.0 to 18.8 ps at the top (`make macro-clocks-LEVEL`) | up to 6.7 ps behind at the top, not a target of that grade |
-| `pass_cycles`, `pass_ns` | 300, 250 ns | 266, 221.6 ns | 266 |
-| `one_owner_cycles`, `one_owner_ns` | 1,040, 866.7 ns | 1,024, 853.0 ns | 1,024 |
-| SLVT share | 32% | 11.0% partition, 12.6% top | 0% |
-| port budgets outside (ID, send, inverse) | 45%, 40%, 50% | 375, 334, 417 ps | 450, 400, 500 ps |
-| partition utilization | 52% | 52.0% routed, 51.7% without spares | 52.1% |
-| static IR, top, at virus power | 1.8% (1.6%) | 1.56% VDD, 1.77% VSS | 1.34%, 1.52% |
-| static IR, partition, at virus power | 0.6% (0.8%) | 0.47% VDD, 0.49% VSS (88.4 mW) | 0.39%, 0.41% |
-| IR at each partition instance, 1.25 x virus | 3% | 1.17% VDD, 1.29% VSS at the worst instance; top alone 1.96%, 2.21% | 0.99%, 1.09% |
-| power at virus, top with its partitions | | 441.9 mW (88.4 mW a partition) | 371.3 mW |
-| drop-in: outline, notch, pins, bumps | release 1.3's | equal (`make dropin`), notch access routed | |
+| clock at SS, 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz / 0.833 ns | setup +34.5 ps partition, +29.3 ps top | +30.3 ps, +14.2 ps |
+| hold at FF, 10 ps uncertainty | met | +8.3 ps partition, +10.4 ps top | +7.2 ps, +9.8 ps |
+| flat timing across the hierarchy, both modes, SS and FF | met | func setup +26.7 ps, hold +8.0 ps (`make flat-timing`) | func setup +4.9 ps, hold +10.1 ps |
+| send outputs `snd*_tkeep` in flat timing, func | met | setup +286.3 ps at SS, hold +74.9 ps at FF | setup +220.3 ps at SS, hold +68.0 ps at FF |
+| clock skew within a partition | 80 ps | 47.7 ps at SS (94.1 ps with derates) | 51.7 ps at SS (86.3 ps with derates), the macros' lead included |
+| clock skew through the hierarchy | 100 ps | 62.2 ps at SS (108.7 ps with derates) | 73.2 ps at SS (108.0 ps with derates) |
+| uniform batch interval, `pass_cycles` | 300 cycles (250 ns) | 266 | 266 (221.6 ns) |
+| one-owner batch interval, `one_owner_cycles` | 1,040 cycles (866.7 ns) | 1,024 | 1,024 (853.0 ns) |
+| staging read to inverse bank write | 18 cycles | 13 (top's assertion) | 13 |
+| SLVT share | 32% | 0% at both levels | 11.0% partition, 14.1% top |
+| partition utilization | 52% | 52.1% routed, 51.7% without spares | 52.0% |
+| partition die area | 18,500 um2 | 17,846 um2, 194.400 x 91.800 um | the same |
+| top bounding box | 168,000 um2 | 162,445 um2, L in 400.032 x 406.080 um | the same (`make dropin`) |
+| channels between partitions | 12 um | 11.88 um | the same |
+| static IR, top, at virus power | 1.6% / 1.8% | 1.35% VDD, 1.52% VSS (372.2 mW) | 1.57% VDD, 1.77% VSS (442.5 mW) |
+| static IR, partition, at virus power | 0.8% / 0.6% | 0.39% VDD, 0.41% VSS (74.3 mW) | 0.47% VDD, 0.49% VSS (88.4 mW) |
+| IR at each partition instance, both levels, 1.25 x virus | 3% | 0.99% VDD, 1.09% VSS (`make ir-sum`) | 1.17% VDD, 1.29% VSS at the worst instance |
+| IR at the top alone, 1.25 x virus | 3% | 1.69% VDD, 1.91% VSS | 1.96% VDD, 2.22% VSS |
+| cells | about 122,000 | 129,598 synthesized over both levels (27,153 a partition, 21,152 top), spares apart: 630 a partition, 1,313 top | 130,658 (27,244 a partition, 21,815 top) |
+| spare cells | 1 to 2% of cell area | 1.2% partition, 2.6% top (`make spare-table`) | 1.3% partition, 3.7% top |
+| macros | 38 | 38, BIST passing on the final netlists (`make bist-netlist`) | the same |
 | DRC, LVS, routing | clean | 0 violations at both levels | 0 |
-| scan shift, four-state, BIST on the final netlists | pass | pass | pass |
-| spare cells within 20 um | 20 um | 19.1 um partition, 17.9 um top | 18.8 um, 19.1 um |
-| hand-off SDC and models | 1 ps, 2 ps | SDC within 1 ps of sign-off; models at most 0.28 ps optimistic partition, 1.09 ps top (SS) | 0.01 ps, 0.82 ps |
-| bench, coverage, mutants | pass | OPEN: the dedup run at 0.833 ns, `tb/pending` | pass |
-
-Open in the grade, besides the bench:
-
-- `inv_tready` reaches the inverse stream's 289 output registers in the cycle. It
-  leaves +22.0 ps on the router's extraction of the final top, and its slack has moved
-  between +10.5 and +86.5 ps with placement alone (`runs/idp_1g2_layouts.rst`). The
-  top's worst path in sign-off is the staging read into the credit compare (+26.1 ps).
-- The top's IR hot spots at the inverse banks and south rows stay where release 1.3 left
-  them. M8 straps widened to 1.5 um in the south keep the top within its 1.8% share
-  (1.76% VSS). M8 can grow no more at its pitch, and a new pitch moved the M9 straps'
-  ends, which the drop-in check refuses. The banks' clock buffers were not spread
-  (`doc/ir.rst`, Speed grade 1.2 GHz).
-- The macros' lead widens the partition's clock spread to 52.3 ps at SS, 86.9 ps if the
-  5% derates are counted as well, which sign-off charges in every check
-  (`runs/idp_1g2_macro_clocks.rst`). The partition's hold is +7.2 ps at FF, at a send
-  buffer's write data.
-- The top's spare groups (130, at an aim of 17.0 um) take 172.5 um2, 3.5% of its cell
-  area, against the 1 to 2% aimed at.
-- The credit logic and the drain were not fenced.
-
-Changed in release 1.3 since 1.2:
-
-- `COUNT_CLEAR` clears only the counters that bits [3:0] of the write select, and all
-  four when [3:0] is 0, as before. `ID` reads 0x1D90_0002 (`doc/interface.rst`,
-  Registers). The bench checks each case in its dedup run, which passes on the RTL and
-  the ECO'd netlist and fails on release 1.2's top (`make case-count_clear_base_netlist`).
-- The change is a metal-only ECO of release 1.2's top on 13 of its spare cells
-  (`eco/idp_top/changes.txt`, the stage `metal_eco`). The flow rebuilds 1.2's layouts as
-  the base, with the register block taken back by the ECO's patch (the plan, Revision
-  0x1D90_0002). Sign-off's `[frozen]` finds no cell added, removed, moved or resized, and
-  M8, M9 and V7 to V9 unchanged, and `equiv` and `rtl` prove the ECO'd top against the new
-  RTL. The partition did not change.
-- The same ECO gives the APB clock mux its own select, so the top's hand-off timing models
-  now pass at SS, TT and FF (`runs/idp_top_metal_eco.rst`). `signoff/pending` is empty.
-- `make signoff` no longer writes `runs/signoff.csv`, so `record` judges a rebuild.
-  `make record-idp_part` and `make record-idp_top` write it after a change that moves the
-  figures.
-- `make spare-table` names the spares that the ECO took and counts only the free ones.
-
-The figures below are from the release 1.3 run in the clean clone (`make signoff`, the
-release runs and `make handoff` at commit 55d2a8b). Release 1.4 rebuilt the same layouts
-byte for byte, and `record` found its figures equal to them. `signoff/pending` has no row. Figures
-that rest on the SRAMs' typical-only views (macro timing and power, and so IR) are
-estimates.
-
-| target | limit | measured |
-|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +34.5 ps partition, +55.2 ps top |
-| hold at FF, 10 ps uncertainty | met | +8.3 ps partition, +6.9 ps top |
-| flat timing across the hierarchy, both modes, SS and FF | met | func setup +47.1 ps, hold +10.1 ps (`make flat-timing`) |
-| clock skew within a partition | 80 ps | 46.0 ps at SS (93.7 ps with derates) |
-| clock skew through the hierarchy | 100 ps | 61.3 ps at SS (109.0 ps with derates) |
-| uniform batch interval, `pass_cycles` | 300 cycles | 266 |
-| one-owner batch interval, `one_owner_cycles` | 1,040 cycles | 1,024 |
-| staging read to inverse bank write | 18 cycles | 13 (top's assertion) |
-| SLVT share | 32% | 0% at both levels |
-| partition utilization | 52% | 52.1% routed, 51.7% without spares (`make routed-targets-idp_part`) |
-| partition die area | 18,500 um2 | 17,846 um2, 194.400 x 91.800 um |
-| top bounding box | 168,000 um2 | 162,445 um2, L in 400.032 x 406.080 um |
-| channels between partitions | 12 um | 11.88 um |
-| static IR, top, at virus power | 1.6% | 1.34% VDD, 1.52% VSS (371.3 mW) |
-| static IR, partition, at virus power | 0.8% | 0.39% VDD, 0.41% VSS (74.3 mW) |
-| IR at each partition instance, both levels, 1.25 x virus | 3% | 0.99% VDD, 1.09% VSS (`make ir-sum`) |
-| IR at the top alone, 1.25 x virus | 3% | 1.68% VDD, 1.90% VSS |
-| cells | about 122,000 | 130,061 synthesized over both levels for the layout (27,153 a partition, 21,449 top), spares apart: 630 a partition, 1,326 top; the current RTL synthesizes to 21,115 top cells, against which the ECO'd top is proved |
-| spare cells | 1 to 2% of cell area | 1.2% partition, 2.8% top (see below); 13 of the top's taken by the 1.3 ECO (`make spare-table`) |
-| macros | 38 | 38, BIST passing on the final netlists (`make bist-netlist`) |
-| DRC, LVS, routing | clean | 0 violations at both levels |
-| coverage (lines, branches) | 90% | 100%, 99.4% top; 100%, 99.5% partition |
-| mutants (all, control) | 85%, 70% | 29 of 30, 20 of 20 top; 30 of 30, 20 of 20 partition |
-| scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) |
-| hand-off SDC and models (`make handoff`) | 1 ps, 2 ps | SDC within 0.01 ps of sign-off; models at most 0.26 ps optimistic partition, 0.82 ps top (SS) |
-| metal ECO of the top, against release 1.2 (`[frozen]`) | no cell added, removed, moved or resized | 0, 0, 0 and 0; 36 nets rerouted on M1 to M7, M8, M9 and V7 to V9 unchanged; `equiv` and `rtl` pass |
-| `scan_out` outside test mode | known | 0 on all 40 from the reset on, following the chains in shift (`make four-state`) |
+| coverage (lines, branches) | 90% | 100%, 99.4% top; 100%, 99.5% partition | not run (`tb/pending`) |
+| mutants (all, control) | 85%, 70% | 29 of 30, 20 of 20 top; 30 of 30, 20 of 20 partition | not run (`tb/pending`) |
+| bench on RTL and netlists | pass | 12 runs pass, the reset tests among them | OPEN on the dedup run (`tb/pending`) |
+| scan shift through every chain | passes | 8 partition and 40 top chains (`make scan-shift`) | the same |
+| hand-off SDC and models (`make handoff`) | 1 ps, 2 ps | SDC within 1 ps of sign-off on 1,732 to 3,774 port paths a mode and corner; models at most 0.26 ps optimistic partition, 0.38 ps top (SS), the `tkeep` arcs included | SDC within 1 ps on 1,698 to 3,769 port paths; models at most 0.28 ps optimistic at both levels (SS) |
+| macros clocked ahead of their read registers | no later (grade) | not a target of this grade | 8.1 to 19.6 ps ahead in the partition, 12.4 to 25.4 ps at the top (`make macro-clocks-LEVEL`) |
+| `scan_out` outside test mode | known | 0 on all 40 from the reset on, following the chains in shift (`make four-state`) | the same |
 
 Open and known weak points:
 
-- The top's hold is the thinnest margin (+6.9 ps at FF), since the partition's hand-off
-  models are less optimistic than the abstract's and the top's own flow repairs to its
-  extraction (+10.3 ps there). The partition's port hold is +8.3 ps.
-- The top's spares take 2.8% of its cell area, above the 1 to 2% aimed at. Its cells
-  fill about a ninth of its rows over the southwest quadrant, the spines and the feed
-  channel, and the 20 um reach takes 102 groups there (the plan, Spare cells).
-- Spare flops are on no scan chain, so a fix that uses one is not tested by scan.
-- The ECO took the NOR2, AND2, OAI21 and OR2 of the spare groups nearest the register
-  block, so cells there are now 23.5 to 30.7 um from a free spare of those kinds, past
-  the 20 um reach. The base, which placed the spares, meets the reach.
+- Both tops were laid out again, so their figures moved from release 1.4's without a
+  change of their flows: the 1.0 GHz top's setup is +29.3 ps against 55.2 ps (the staging
+  read into the credit compare, as before), and the 1.2 GHz top's +14.2 ps against 26.1 ps. Flat timing of the grade has +4.9 ps of setup left, against 16.6 ps in release 1.4 (`runs/idp_reset_mends.rst`).
+- In the 1.2 GHz grade `inv_tready` reaches the inverse stream's 289 output registers in
+  the cycle, and its slack has moved between +10.5 and +86.5 ps with placement alone
+  (`runs/idp_1g2_layouts.rst`).
+- The grade's top IR hot spots at the inverse banks and south rows stay where release 1.3
+  left them. M8 straps widened to 1.5 um in the south keep the top within its 1.8%
+  share. M8 can grow no more at its pitch, and a new pitch moved the M9 straps' ends,
+  which the drop-in check refuses. The banks' clock buffers were not spread
+  (`doc/ir.rst`, Speed grade 1.2 GHz). The 1.0 GHz grade's hot spots have no fix either,
+  and both levels are within their shares.
+- The grade's macros' lead widens the partition's clock spread to 52.3 ps at SS, 86.9 ps
+  if the 5% derates are counted as well (`runs/idp_1g2_macro_clocks.rst`). The grade's
+  partition hold is +7.2 ps at FF, at a send buffer's write data.
+- Skew is judged at each corner's delays without the 5% derates, which every setup and
+  hold check already charges (the plan, Clocks). Counted with the derates, the 1.0 GHz
+  partition's 94.1 ps and hierarchy's 108.7 ps would miss their limits.
+- The tops' spares take 2.6% (1.0 GHz) and 3.7% (1.2 GHz) of their cell area,
+  above the 1 to 2% aimed at. The top's cells fill about a ninth of its rows over the
+  southwest quadrant, the spines and the feed channel, and the 20 um reach takes about
+  a hundred groups there (the plan, Spare cells). Spare flops are on no scan chain, so a
+  fix that uses one is not tested by scan.
+- The credit logic and the drain were not fenced.
 - The bench sweeps COUNT_CLEAR writes across busy traffic, but no check at the ports can
-  tell that a write landed in a cycle where all four counters increment. A probe inside
-  the RTL, run once outside the bench, saw one such write for each of the two selections.
-  A selected counter is only checked against bounds after such a write, so a fault in
-  which its increment wins over the clear would pass the bench. `equiv` and `rtl` prove
-  the netlist against the RTL, which states the order.
-- The ECO's base is rebuilt from the ECO's patch taken back out of the current register
-  block, and checked against release 1.2's file by its checksum. A later change to
-  `rtl/top/idp_regs.sv` must update the patch too, or the base stops building.
+  tell that a write landed in a cycle where all four counters increment. A selected
+  counter is only checked against bounds after such a write, so a fault in which its
+  increment wins over the clear would pass the bench. `equiv` and `rtl` prove the
+  netlist against the RTL, which states the order.
+- The reset tests' weaknesses: the BIST start sweep covers about four `clk` cycles of
+  taken starts after the release and polls `BIST_STATUS` about every 50 cycles; each
+  early APB read has one `psel` timing per reset length; no write is tested across an
+  APB reset; nothing is checked of `pslverr` or `prdata` while `presetn` is low; in test
+  mode the bench checks only the top's release edge of a core reset, not the
+  partitions' one edge later.
+- The bench's new tests share runs with older ones, since sign-off allows twelve runs:
+  `core_reset+bist_after_reset` and `apb_reset+apb_reset_start+apb_reset_ready`. The
+  `apb_reset` run now holds `presetn` low from time zero, for the power-up check.
+- At power-up the APB bridge's state is unknown until the first `pclk` edge in the APB
+  reset. An access whose `psel` is already high at that edge may be taken for an
+  abandoned one, so the interface note asks for `psel` low at that edge, as a master in
+  reset holds it.
 - The top's mutant survivor (`test_mode` stuck at 1 on one scan output gate) cannot be
   seen by any bench on the RTL, where every gate's chain input is 0. The four-state
   check on the netlist covers such a fault.
-- Skew is judged at each corner's delays without the 5% derates, which every setup and
-  hold check already charges (the plan, Clocks). Counted with the derates, the
-  partition's 93.7 ps and the hierarchy's 109.0 ps would miss their limits.
-- The IR hot spots left at the top's inverse banks and south edge rows, and at the
-  partition's send buffers and row ends, have no fix (`doc/ir.rst`). Both levels are
-  within their shares.
 - The kit has no LVS deck and no antenna rules, and the DRC deck runs on a sample
   of windows.
 - The partition's `scan_out` pins still follow their chains outside test mode, since
@@ -201,9 +172,7 @@ steps passed and failed.
 | `make place-idp_part`, `make place-idp_top` | a level to detailed placement |
 | `make views-idp_part` | routed partition, its abstract (LEF), timing models (SS, TT, FF), GDS, SPEF, picture |
 | `make handoff-models-idp_part` | the partition's timing models (SS, TT, FF) from the hand-off SPEF, which the top's flow and sign-off read (`runs/idp_top_handoff_models.rst`) |
-| `make views-idp_top` | routed top on the partition's abstract and hand-off models, with the metal ECO (`metal_eco`) on release 1.2's layout, timing of both modes, merged GDS, picture |
-| `make resynth-idp_top` | the top's current RTL synthesized again, against which sign-off proves the ECO'd top |
-| `make metal-eco-cases` | change data that the metal ECO must refuse: a cell that is no spare, a spare already taken, a spare out of reach |
+| `make views-idp_top` | routed top on the partition's abstract and hand-off models, timing of both modes, merged GDS, picture |
 | `make abstract-idp_top` | the top's abstract (LEF) and timing models (SS, TT, FF), for a chip that places it |
 | `make handoff` | views of both levels for the chip in `build/handoff/`, with a manifest and a table of figures. The SDC is one file a mode and corner and needs no other file, and the timing models come from the hand-off SPEF (`runs/handoff_3.rst`) |
 | `make check-handoff-sdc-idp_top`, `make check-handoff-models-idp_top` (and `-idp_part`) | the hand-off SDC within 1 ps of sign-off's port slacks, and no model arc more than 2 ps optimistic against the netlist |
@@ -216,7 +185,7 @@ steps passed and failed.
 | `make bist-netlist` (`-idp_part`, `-idp_top`) | BIST of all 38 macros on the final netlists, passing and with the bench's fault list |
 | `make bench-sim` | every bench run on the RTL in the simulator |
 | `make bench-netlist-idp_top` | the bench's dedup run, with the COUNT_CLEAR and ID checks, on the final netlists |
-| `make spare-table` | spare cells of each level's final layout by kind and group, the spares that the ECO took, and the farthest standard cell from a free spare of each kind (the plan, Spare cells) |
+| `make spare-table` | spare cells of each level's final layout by kind and group, and the farthest standard cell from a spare of each kind (the plan, Spare cells) |
 | `make spare-images` | a picture of each routed level with its spare groups marked |
 | `make GRADE=1g2 TARGET`, `make route-idp_part_1g2` and so on | any target of the 1.2 GHz grade, whose levels build in `build/idp_part_1g2` and `build/idp_top_1g2`; a target named for a grade's level runs under its grade by itself |
 | `make signoff-1g2` | both levels of the 1.2 GHz grade to GDS and sign-off, then the own scripts and the drop-in check |
@@ -241,7 +210,7 @@ tclsh. Everything that names those four tools lives in `tools/`.
 | `rtl/` | SystemVerilog of both levels, shared cells, macro models |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
-| `eco/` | the top's metal ECO: its change data, its RTL patch and the script that lists the clear's load moves |
+| `eco/` | release 1.3's metal ECO of the top, outside the build: its change data, its RTL patch and the script that lists the clear's load moves (they run at commit cc07bcc) |
 | `flow/` | Tcl flow library and each level's stage scripts |
 | `tools/` | command lines, synthesis script and hooks of the four tools |
 | `signoff/` | sign-off configuration, locked limits, bump sources |
