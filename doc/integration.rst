@@ -11,9 +11,10 @@ places it.
 Figures
 -------
 
-Every figure that follows the layout stands in this table and nowhere else in the note.
-They hold for the outline of the plan (Floorplan). After an outline change,
-``make signoff`` and then ``make handoff`` print the new values in the same form
+Every figure of the 1.0 GHz grade that follows the layout stands in this table and
+nowhere else in the note, and the 1.2 GHz grade's stand under its own heading. They hold
+for the outline of the plan (Floorplan). After an outline change, ``make signoff`` and
+then ``make handoff`` print the new values in the same form
 (``build/handoff/FIGURES.rst``), and a new run record replaces the runs named here.
 
 ===============================  =========================================================  ==============================
@@ -204,7 +205,8 @@ synchronizer or a held handshake and are bounded at 2 ns, as are paths from ``rs
 ``presetn`` also holds ``apb_pready`` low through no register, so it is timed like the
 other APB inputs. The partitions take both their clock and their reset from the top.
 
-The mean arrival of ``clk`` at the top's registers is in the table. The partitions'
+The mean arrival of ``clk`` at the top's registers is in the Figures table, and the
+1.2 GHz grade's under its own heading. The partitions'
 registers lie further down, behind each partition's own tree. The timing models include this
 insertion delay, so the chip balances its clock at the block's ``clk`` pin by the models
 rather than by the SDC.
@@ -350,9 +352,9 @@ step  access                                meaning
                                             ``8p+3:8p`` and ``8p+7:8p+4`` of the second
 ====  ====================================  ======================================================
 
-A start while the unit is not idle sets ``refused`` and changes nothing else. BIST leaves
-the macros' contents undefined, which the next batch does not depend on. The interface
-note gives the registers in full (Registers).
+A start while the unit is not idle sets ``refused``. BIST leaves the macros' contents
+undefined, which the next batch does not depend on. The interface note gives the
+registers in full, with all that a start does (Registers).
 
 Estimates
 ---------
@@ -376,10 +378,10 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz grade (``idp_top_1g2`` with ``idp_part_1g2`` inside) takes the 1.0 GHz
-grade's place in the chip without a change there. It is released in release 1.4, and
-its hand-off views come from ``make GRADE=1g2 handoff`` into ``build/handoff_1g2/``. It is not signed off:
-sign-off ends OPEN on the locked testbench's dedup run at 0.833 ns (the README). Figures
-are from the release 1.4 runs (``runs/release_1_4.rst``).
+grade's place in the chip without a change there. It was first released in release 1.4,
+and its hand-off views come from ``make GRADE=1g2 handoff`` into ``build/handoff_1g2/``.
+It is not signed off: sign-off ends OPEN on the testbench's dedup run at 0.833 ns (the
+README).
 
 What stays:
 
@@ -389,22 +391,36 @@ What stays:
   abstract and DEF with release 1.3's);
 * the partitions' outline, pins and places, the macros and the BIST procedure.
 
-What differs:
+What differs by design:
 
-================================  ===============================================  ============================================
-figure                            1.2 GHz grade                                    1.0 GHz grade
-================================  ===============================================  ============================================
-``clk`` in ``func``               0.833 ns                                         1.0 ns
-port budgets, ID, send, inverse   375, 334, 417 ps                                 450, 400, 500 ps
-``pclk`` to ``clk`` bound         1.5 ns                                           2 ns
-mean arrival of ``clk``           342, 261, 214 ps (SS, TT, FF)                    473, 340, 263 ps
-SLVT cells                        11.0% partition, 12.6% top                       none
-power, virus window (TT)          441.9 mW, 88.2 to 88.3 mW an instance            371.3 mW, 74.3 mW a partition
-leakage (TT)                      0.84 mW top cells, 1.10 mW a partition           0.78 mW top cells, 1.04 mW a partition
-static IR, virus window           1.56%/1.77% top, 0.47%/0.49% partition           1.34%/1.52% top, 0.39%/0.41% partition
-IR, 1.25 x virus, worst instance  1.17% VDD, 1.29% VSS                             0.99% VDD, 1.09% VSS
-setup at SS, hold at FF           +26.1, +10.2 ps top; +30.3, +7.2 ps partition    +55.2, +6.9 ps top; +34.5, +8.3 ps partition
-================================  ===============================================  ============================================
+================================  ============================  ================
+item                              1.2 GHz grade                 1.0 GHz grade
+================================  ============================  ================
+``clk`` in ``func``               0.833 ns                      1.0 ns
+port budgets, ID, send, inverse   375, 334, 417 ps              450, 400, 500 ps
+``pclk`` to ``clk`` bound         1.5 ns                        2 ns
+SLVT cells                        where setup needs them        none
+================================  ============================  ================
+
+The grade's own layout figures replace those of the Figures table. They are from the
+release 1.5 runs (``runs/release_1_5.rst``):
+
+===============================  ================================================================
+figure                           value
+===============================  ================================================================
+power, virus window (TT)         442.5 mW for the top with its partitions, 88.4 mW a partition
+current a rail at 0.70 V         632 mA
+leakage (TT)                     0.85 mW top cells, 1.10 mW a partition
+static IR, virus window          top 1.57% VDD and 1.77% VSS, partition 0.47% and 0.49%
+IR of both levels, 1.25 x virus  1.17% VDD and 1.29% VSS at the worst partition
+mean arrival of ``clk``          348 ps SS, 260 ps TT, 210 ps FF
+mean arrival of ``pclk``         97 ps SS, 72 ps TT, 58 ps FF
+slack, func                      top setup +14.2 ps at SS and hold +9.8 ps at FF, partition
+                                 +30.3 ps and +7.2 ps
+SLVT cells                       11.0% of the partition's cells, 14.1% of the top's
+wire, SPEF                       top 37,880 nets of 97.80 pF, partition 34,547 of 39.84 pF
+model arcs against the netlist   at most 0.28 ps optimistic on both levels at SS (limit 2 ps)
+===============================  ================================================================
 
 The grade's timing models, SDC and SPEF must be taken from its own hand-off, since its
 arcs are shorter. A chip that bins the core clock must also run the ID source, the NIC

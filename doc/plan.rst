@@ -266,8 +266,10 @@ clock      source       period                                use
 * Clock gates are the kit's ICG cell behind ``idp_clock_gate``, with the test
   enable on ``scan_en``. ``CTRL.cg_force`` opens every gate for the
   power-virus run.
-* Synchronizers are ``idp_sync``, two stages. Every crossing and asynchronous
-  input is bounded at 2 ns.
+* Synchronizers are ``idp_sync``, two stages. Every crossing and the top's
+  ``rst_n`` are bounded at 2 ns, except the 1.2 GHz grade's ``pclk`` to ``clk``
+  paths (Speed grade 1.2 GHz, Crossings). ``presetn`` is timed like the other
+  APB inputs.
 * Clock skew is the spread of the arrival of ``clk`` over every register and
   macro clock pin, at each corner's delays. The limits are 80 ps within a
   partition and 100 ps over the top's registers, its macros and the four

@@ -98,6 +98,12 @@ skew of ``clk`` at SS, hierarchy       62.2 ps (108.7 with          73.2 ps (108
                                        derates)
 power, virus window                    372.2 mW (74.3 mW a          442.5 mW (88.4 mW)
                                        partition)
+current a rail at 0.70 V               532 mA                       632 mA
+leakage at TT, top cells / partition   0.78 / 1.04 mW               0.85 / 1.10 mW
+mean arrival of ``clk`` at the top     467 ps SS, 345 TT, 274 FF    348 ps SS, 260 TT, 210 FF
+mean arrival of ``pclk`` at the top    124 ps SS, 90 TT, 70 FF      97 ps SS, 72 TT, 58 FF
+SPEF rc0, top / partition              39,872 nets of 97.53 pF /    37,880 nets of 97.80 pF /
+                                       34,494 of 40.29 pF           34,547 of 39.84 pF
 IR at virus power, partition           0.39% VDD, 0.41% VSS         0.47%, 0.49%
 IR at virus power, top                 1.35% VDD, 1.52% VSS         1.57%, 1.77%
 IR, both levels at 1.25x, worst        0.99% VDD, 1.09% VSS         1.17%, 1.29%
@@ -111,11 +117,16 @@ macro clock lead over read registers   not a target                 +8.1 to +19.
                                                                     +12.4 to +25.4 ps top
 hand-off models, most optimistic arc   0.26 ps partition, 0.38 ps   0.28 ps, 0.28 ps
 (SS)                                   top
+hand-off SDC, port slacks              within 1 ps of sign-off      within 1 ps
 ``pass_cycles``, ``one_owner_cycles``  266, 1,024                   266 (221.6 ns), 1,024
                                                                     (853.0 ns)
 coverage, mutants                      100% lines, 99.4% branches   not run (dedup run stops)
                                        top; 29 of 30 mutants
 =====================================  ===========================  ===========================
+
+The current, mean arrivals, SPEF and port slacks are those of ``make handoff`` at each
+grade (its figures table and its SDC check). Leakage is the power check's figure in
+each level's sign-off report, from runs in the working checkout on the same layouts.
 
 The 1.2 GHz grade's flat setup, +4.9 ps, is the thinnest figure of the release. It is met,
 and the grade's own sign-off of each level has +14.2 ps (top) and +30.3 ps (partition).
